@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the requirements, working concrete cases through it. A second reading of the plan and the requirements added cases S1 to S5. Each row below gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or project runs recorded under runs/.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A cell needs lines 100 to 103 and line 103 is missing. The frozen read stage keeps reading its banks, the fill may write a bank only when it is not read, and the hold never falls.
+     - serious
+     - ``stall`` qualifies every SRAM read enable, so the fill owns the banks during a hold. A_MEN and A_REN are endpoints of the loop.
+     - Murphi pipeline model; ``misses``; placed timing of the loop to A_MEN
+   * - R2
+     - A stall between a cell's two reads lets the frozen stage read the second word over the first, so the first word is lost.
+     - serious
+     - No read while stalled. A_DOUT keeps the last word read, so it is captured after the stall.
+     - ``backpressure``; Murphi pipeline model
+   * - R3
+     - Windows at the image edges name line -1 or wrap to another line's words, and are never resident.
+     - serious
+     - Every tap is clamped to the image before the compare and the address. Cells outside the image output BACKGROUND and skip the compare.
+     - ``edges``
+   * - R4
+     - The DEM loader is frozen by the stall that the missing tile causes, so no tile ever arrives.
+     - serious
+     - A missing quad makes a bubble at issue, and the loader never stalls.
+     - ``tiles``
+   * - R5
+     - LANES = 3 with whole polynomials per lane takes 40 cycles, not 27.
+     - serious
+     - Products are dealt to lanes by index, with a partial sum per polynomial.
+     - trial synthesis at LANES = 2, 3 and 4 (runs/); ``workload`` at the chosen LANES
+   * - R6
+     - A radix-2 divider needs about 24 cycles and misses the 20-cycle interval of LANES = 4.
+     - serious
+     - Radix-4 dividers, 11 steps, with scale and offset inside the slot.
+     - divider unit simulation at full range; placed timing of one radix-4 step
+   * - R7
+     - A loop margin measured at placement disappears after the tree, because clock gates' CLK pins are early.
+     - serious
+     - The gates' offset is modelled as latency before the tree, and the margin is held with propagated clocks after it.
+     - placed timing with gate latency (runs/); post-tree timing of the loop
+   * - R8
+     - An early SRAM clock plus leaf spread uses 0.7 ns of the 0.6 ns skew budget.
+     - serious
+     - SRAM clock pins are balanced with the leaves. Input hold is fixed with delay cells in the pin channels.
+     - project skew script; hold at both corners
+   * - R9
+     - A core reset in mid-fill leaves the memory controller's queue running, and its remaining beats are stored as another line.
+     - serious
+     - rst_core_n is shared with the memory controller's and the DEM cache's ports, as the integration notes say.
+     - ``resets``
+   * - R10
+     - A reset of one side of the register handshake clears the bus while the other side still uses it, so the core writes 0 to address 0.
+     - serious
+     - The bus registers have no reset. The specification gives the outcome of a reset in each phase of a transfer.
+     - ``resets`` (a reset in each cycle of a transfer)
+   * - R11
+     - Scan shift through a reset synchronizer resets its domain.
+     - serious
+     - ``ore_reset_sync`` passes its pin through while scan_mode is high.
+     - scan shift simulation through every chain
+   * - R12
+     - The ECO's new flops find no clock leaf with room under the fanout limit of 8.
+     - serious for the ECO
+     - Clock leaves in the register and strip-manager areas drive at most six sinks.
+     - floorplan and scan target script; the ECO run's fanout check
+   * - R13
+     - The SRAM clock-to-output was quoted as 5.50 ns, and the slow Liberty gives 5.57 ns.
+     - minor
+     - Corrected.
+     - placed and routed timing of the capture flops
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The ring is full with lines 0 to 31 and the next cell needs lines 40 to 43. The hold freezes the pointer that frees lines, the fill has no free slot, and the engine hangs.
+     - serious
+     - The compare of the held cell moves the oldest line held to its window in every cycle of the hold, and a window past every line requested restarts the ring.
+     - ``jumps``; Murphi message model
+   * - S2
+     - Loading each DEM tile stops cell issue for 256 cycles, so LANES = 2 gives 41 cycles a cell.
+     - serious
+     - The next tile loads into quads that the walk has finished with, so a tile change costs nothing while the DEM cache keeps up.
+     - ``workload`` (cycles per cell across tile changes)
+   * - S3
+     - A second image started without a reset is resampled from the first image's lines, which carry the same numbers.
+     - serious
+     - A start unanchors the ring and discards every line still in flight.
+     - ``images``; Murphi message model
+   * - S4
+     - With a grid wider than one tile the walk needs each tile once per row, while the DEM cache sends each once, so heights are taken from the wrong tile.
+     - serious
+     - The walk goes tile by tile and the DEM cache sends each tile once. pix_tlast ends a row segment of one tile.
+     - ``tiles``
+   * - S5
+     - A core reset in mid-row leaves the compressor with a partial row that joins the next one.
+     - serious
+     - The compressor's pix\_ input shares rst_core_n and drops a partial row segment, as the integration notes say.
+     - ``resets`` (row framing after a core reset in mid-row)

@@ -1,0 +1,244 @@
+Njombe-ORE specification
+========================
+
+Njombe-ORE orthorectifies one camera channel. It walks a grid of ground cells, takes the height of each cell from a DEM tile, maps the cell through the rational polynomial camera model to a source line and sample, and resamples the source image there with a 4x4 cubic-convolution kernel. One output pixel leaves on the east port for every ground cell. The block is a single flat partition in IHP SG13G2 with clk_core at 140 MHz (7.143 ns), nine SRAM macros and about 32,000 standard cells.
+
+This document is the reference for the RTL, the reference model and the testbench. Every rule that decides a value or a cycle at a port is given here. The port and register tables are in the interface specification (doc/interface.rst), which also states the outcome wherever two requests meet on one resource.
+
+Data flow
+---------
+
+Cells flow west to east through six stages. Each stage holds one cell for one slot of II cycles and hands it to the next stage at the slot boundary.
+
+========  =================  =========================================================
+stage     module             work in its slot
+========  =================  =========================================================
+S0        ``ore_seq``        issue a cell, read its DEM quad, interpolate the height
+S1        ``ore_norm``       offsets and scales, then the 20 cubic monomials
+S2        ``ore_mac_lane``   80 products dealt to LANES lanes
+S3        ``ore_div``        two dividers, then scale and offset to line and sample
+S4        ``ore_strip``      residency compare, bank reads, window extraction
+S5        ``ore_resamp``     row and column filters, push into the output FIFO
+========  =================  =========================================================
+
+``ore_coef_file`` holds the 80 coefficients and ``ore_regs`` holds the register port and the set-up registers. The SRAMs, clock gates and synchronizers sit behind the wrappers ``ore_sram_256x48``, ``ore_sram_256x64``, ``ore_clock_gate``, ``ore_sync`` and ``ore_reset_sync``.
+
+Slots, stall and hold
+---------------------
+
+The interval is II = ceil(80 / LANES): 40 cycles for LANES = 2, 27 for 3 and 20 for 4. One phase counter, ``phase``, counts 0 to II-1 and wraps. It is cleared by reset and advances in every cycle in which ``stall`` is low, whether or not any cell is in flight. A slot boundary is the edge at which ``phase`` wraps from II-1 to 0. At that edge every stage takes the cell of the stage before it, with its valid bit, and S0 takes the cell that it issued in phase 0 of the slot just ending.
+
+``stall`` is the OR of two terms, and every decision below uses register values from the start of the cycle:
+
+* ``hold``, the residency miss of the cell in S4 (see Residency compare). It is combinational from registers.
+* ``fifo_full_q``, a register set when the output FIFO will hold three or more pixels after the current edge.
+
+While ``stall`` is high, ``phase`` keeps its value, every stage register and the read-side ring state keep their values, and no SRAM is read. The fill side of the ring, the line requests, the DEM tile loader, the output FIFO and the register port keep running. A stall therefore never drops or repeats an SRAM read. A word read in the cycle before a stall is still on the macro's output when the stall ends, because a write does not change A_DOUT, and it is captured then.
+
+The reference model is cycle-exact, so the latency of every stage is fixed. A cell issued in phase 0 of slot n is pushed into the output FIFO in phase II-1 of slot n+5, counting only cycles without a stall. ``hold`` is a single-cycle loop: the compare at the edge that ends a hold lets the cell read in the next cycle.
+
+Ground grid and walk
+--------------------
+
+The grid is made of tiles. A tile is 16 by 16 DEM quads, and each quad covers D by D ground cells, where D = 2^GRID.SUBDIV (1, 2 or 4; the value 3 in GRID.SUBDIV is taken as 2). A tile therefore has 16D rows of 16D cells. The grid is TX = GRID.TILES_X + 1 tiles wide and TY = GRID.TILES_Y + 1 tiles high.
+
+The walk visits tiles in raster order (tile index t = ty * TX + tx) and, inside a tile, rows top to bottom and cells west to east. A row of one tile is a row segment, and pix_tlast is set on the last pixel of every row segment. The DEM cache sends each tile once, in the same order. The compressor receives the grid as a sequence of row segments of 16D pixels. This order keeps the DEM port free of any tile number and keeps the walk inside one tile at a time, at the cost of row segments that the compressor must place itself.
+
+For the cell in tile (tx, ty), row r and column c of the tile, with 0 <= r, c < 16D:
+
+* grid row R = ty * 16D + r and grid column C = tx * 16D + c;
+* quad q = 16 * (r div D) + (c div D), and in-quad position a = r mod D, b = c mod D;
+* latitude lat = LAT0 + R * DLAT and longitude lon = LON0 + C * DLON, computed exactly as signed integers (LAT0, LON0 signed 24 bits, DLAT, DLON signed 16 bits).
+
+DEM tile load
+~~~~~~~~~~~~~
+
+A DEM beat carries one quad: dem_tdata[15:0] is the north-west post h00, [31:16] the north-east post h01, [47:32] the south-west post h10 and [63:48] the south-east post h11, each a signed 16-bit height. Quad q of a tile is written to DEM SRAM address q. The loader counts quads over the whole grid: the k-th beat accepted after a start is global quad G = k, which belongs to tile G div 256 and goes to address G mod 256. dem_tlast is expected on every 256th beat. A beat whose dem_tlast disagrees with that count sets STATUS.DEM_FRAMING and is stored all the same.
+
+The loader overwrites quads that the walk has finished with, so the next tile loads while the current one is walked and a tile change costs no cycle when the DEM cache keeps up. Let the next cell to issue be in tile t and row r. Quads below ``free_limit`` = 256t + 16 (r div D) are finished. The loader may write global quad G only if G < free_limit + 256. When every cell of the grid has been issued, free_limit is 256 TX TY and no further quad is taken.
+
+The loader has a two-entry input buffer. dem_tready is a register. It is set for the next cycle when, after the current edge, a grid is running, the buffer holds at most one beat and fewer than 256 TX TY beats have been accepted since the start. A beat is accepted when dem_tvalid and dem_tready are both high. In each cycle the head of the buffer is written to the SRAM and removed if the buffer is not empty, its quad may be written (rule above), and the sequencer is not reading the SRAM in that cycle.
+
+Cell issue and height
+~~~~~~~~~~~~~~~~~~~~~
+
+In phase 0 of a slot without a stall, S0 issues the next cell if a grid is running, cells remain, and its global quad 256t + q has been written (fewer quads written means a bubble: the slot carries no cell). Issuing reads the quad from the DEM SRAM in that same cycle. No cell is issued while ``stall`` is high.
+
+The height is the bilinear interpolation of the four posts at the cell centre, whose position inside the quad is fx = (2b+1)/(2D) east and fy = (2a+1)/(2D) south. With X = 8 fx and Y = 8 fy (integers 1 to 7):
+
+* top = (8-X) h00 + X h01 and bottom = (8-X) h10 + X h11;
+* h = ((8-Y) top + Y bottom + 32) >>> 6, a signed 16-bit height (>>> is an arithmetic shift).
+
+Normalizer and monomials
+------------------------
+
+Normalized coordinates are signed 16-bit values in Q2.14 (16384 is 1.0). sat16 clamps a value to -32768..32767.
+
+* P = sat16(((lat - LAT_OFF) * LAT_SCALE) >>> 16), with LAT_OFF signed 24 bits and LAT_SCALE unsigned 16 bits;
+* L = sat16(((lon - LON_OFF) * LON_SCALE) >>> 16), likewise;
+* H = sat16(((h - H_OFF) * H_SCALE) >>> 8), with H_OFF signed 16 bits and H_SCALE unsigned 16 bits.
+
+The product of two normalized values is mul(x, y) = sat16((x * y) >>> 14). The 20 terms, in the usual RPC order and each formed exactly as written, are:
+
+=====  ======  ================  =====  ======  ================
+term   name    value             term   name    value
+=====  ======  ================  =====  ======  ================
+0      1       16384             10     PLH     mul(LP, H)
+1      L       L                 11     L3      mul(LL, L)
+2      P       P                 12     LPP     mul(L, PP)
+3      H       H                 13     LHH     mul(L, HH)
+4      LP      mul(L, P)         14     LLP     mul(LL, P)
+5      LH      mul(L, H)         15     P3      mul(PP, P)
+6      PH      mul(P, H)         16     PHH     mul(P, HH)
+7      LL      mul(L, L)         17     LLH     mul(LL, H)
+8      PP      mul(P, P)         18     PPH     mul(PP, H)
+9      HH      mul(H, H)         19     H3      mul(HH, H)
+=====  ======  ================  =====  ======  ================
+
+The terms are written into a double-buffered term store during S1 and read from it during S2.
+
+Polynomials
+-----------
+
+Coefficient c[t][p] is a signed 24-bit value for term t and polynomial p: 0 line numerator, 1 line denominator, 2 sample numerator, 3 sample denominator. Its product index is i = 4t + p. Each sum
+
+    S_p = sum over t of c[t][p] * m_t
+
+is formed exactly in a signed 48-bit accumulator, so the order of the products does not change it.
+
+Lane i (0 <= i < LANES) takes products i, i + LANES, i + 2 LANES and so on, one per cycle from phase 0 of S2, and keeps one partial sum per polynomial. The multiplier has two pipeline stages. After the last product the partial sums of the four polynomials are added across lanes, early in S3. For LANES = 2 and 4 every lane reads the same term in a cycle; LANES = 3 reads three terms a cycle.
+
+Dividers
+--------
+
+Each divider takes N = S_num >>> 12 and Q = S_den >>> 12 (signed 36 bits) of its polynomial pair. The cell is outside the image if Q = 0 or |N| >= 4|Q|. Otherwise
+
+    qm = floor(|N| * 2^20 / |Q|), 22 bits, found two bits a step in 11 radix-4 steps,
+
+and the quotient q = qm with the sign of N * Q, in Q2.20. Scale and offset then give the position in sixteenths of a pixel:
+
+* line16 = (q * LINE_SCALE + LINE_OFF * 2^20 + 2^15) >>> 16;
+* samp16 = (q' * SAMP_SCALE + SAMP_OFF * 2^20 + 2^15) >>> 16, with q' the sample quotient.
+
+LINE_SCALE, LINE_OFF, SAMP_SCALE and SAMP_OFF are unsigned 16 bits. The integer line is l = line16 >>> 4 with phase fl = line16[3:0], and likewise s and fs for the sample. The cell is also outside the image if l < 0, l > LAST_LINE, s < 0 or s > 255. The divisions, scaling and offsets finish inside S3 for every LANES.
+
+Strip manager
+-------------
+
+Ring layout
+~~~~~~~~~~~
+
+The ring holds 32 source lines of 256 pixels in eight 256x48 SRAMs. Line n is stored in bank n mod 8, slot (n div 8) mod 4, so each bank holds four lines of 64 words and word w of line n is at address 64 ((n div 8) mod 4) + w. A word holds four 12-bit pixels, pixel 4w + k in bits 12k+11..12k. A fill beat gives pixel 4w + k from fill_tdata[16k+11:16k] and ignores the upper four bits of each lane.
+
+Ring state
+~~~~~~~~~~
+
+============  ==============================================================
+register      meaning
+============  ==============================================================
+base          oldest line held; lines below it may be overwritten
+fill_next     next line that the fill will store
+req_next      next line to request
+anchored      the ring has been placed on a window since the start
+outstanding   lines requested and not yet fully received, discards included
+discard       lines still to arrive that belong to an earlier placement
+beat          beat count inside the line being received, 0 to 63
+============  ==============================================================
+
+The resident lines are exactly base <= n < fill_next. All line numbers are 16 bits, and comparisons with base + 32 are made in 17 bits.
+
+Window and residency compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a cell inside the image, the window rows are lines clamp(l-1), l, clamp(l+1), clamp(l+2) and the window columns are samples clamp(s-1) to clamp(s+2), where line clamps go to 0..LAST_LINE and sample clamps to 0..255. Clamping comes before the compare and the addresses, so edge pixels repeat and no request names a line outside the image. Let lo = clamp(l-1) and hi = clamp(l+2).
+
+In phase 0 of S4, with a valid inside cell and with or without a stall:
+
+* ``hit`` = anchored and lo >= base and hi < fill_next;
+* ``hold`` = not hit;
+* a restart happens if not anchored, or lo < base (a window above the oldest line held, which is refetched), or lo > req_next (a forward jump past every line requested);
+* otherwise base becomes max(base, lo).
+
+A restart sets base, fill_next and req_next to lo, sets anchored, and adds req_next - fill_next (the lines in flight) to discard. The restart cycle stores no fill beat. The cell's own compare repeats in every cycle of the hold, so base follows the held window and the fill side is never left without a free slot, whatever the jump. A cell outside the image, or a bubble, skips the compare, raises no hold and reads nothing.
+
+The eviction guard of the later revision changes only the last rule: base becomes max(base, lo - GUARD), saturated at 0, where GUARD is STRIP_CTRL[1:0]. The base revision has no guard, and STRIP_CTRL reads as zero.
+
+Line requests
+~~~~~~~~~~~~~
+
+lreq_valid and lreq_data are registers. When the register is empty or its request is taken in the current cycle (lreq_valid and lreq_ready), a new request for req_next is loaded if a grid is running, the ring is anchored, no restart happens in this cycle, req_next < base + 32, req_next <= LAST_LINE and outstanding < 32. Loading increments req_next and outstanding. A request loaded before a restart stays on the port until it is taken, and its line is discarded when it arrives.
+
+Fill
+~~~~
+
+Beats arrive in request order, 64 to a line. The fill side has a two-entry input buffer, and fill_tready is a register set for the next cycle when the buffer will hold at most one beat after the current edge. In each cycle the head beat is removed if the buffer is not empty, no restart happens, and either discard is non-zero (the beat is dropped) or bank fill_next mod 8 is not read in this cycle (the beat is written to word ``beat`` of line fill_next). Each removed beat increments ``beat``. On the 64th beat ``beat`` returns to 0 and outstanding decrements; a dropped line decrements discard, and a stored line increments fill_next. fill_tlast is expected on the 64th beat, and a disagreement sets STATUS.FILL_FRAMING.
+
+A fill beat is stored in any cycle in which its bank has no read. The reads of one cell take two cycles in each of at most four banks, so every bank is free for the fill for at least II - 2 cycles of a slot, and for every cycle of a hold.
+
+Bank reads and window extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a hit, S4 reads word w0 = clamp(s-1) div 4 of every window line in phase 1 and word w1 = clamp(s+2) div 4 in phase 2, each only in a cycle without a stall. The window lines fall in distinct banks except at the top and bottom image edges, where a clamped line repeats and its bank is read once. Each SRAM output goes straight into a capture flop, and a 2:1 select after the capture flops gives each bank pair (k, k+4) one 48-bit bus. The 4x4 window p[j][k] (row j, column k) is ready well before the end of the slot.
+
+Resampler
+---------
+
+The weights come from a 16-phase cubic-convolution table (a = -0.5, Q1.10, signed 12 bits). Row w[f] holds the weights of taps -1, 0, +1 and +2 for phase f:
+
+=====  =====  =====  =====  =====     =====  =====  =====  =====  =====
+f      w0     w1     w2     w3        f      w0     w1     w2     w3
+=====  =====  =====  =====  =====     =====  =====  =====  =====  =====
+0      0      1024   0      0         8      -64    576    576    -64
+1      -28    1014   40     -2        9      -55    487    663    -71
+2      -49    987    93     -7        10     -45    399    745    -75
+3      -63    944    158    -15       11     -34    313    821    -76
+4      -72    888    232    -24       12     -24    232    888    -72
+5      -76    821    313    -34       13     -15    158    944    -63
+6      -75    745    399    -45       14     -7     93     987    -49
+7      -71    663    487    -55       15     -2     40     1014   -28
+=====  =====  =====  =====  =====     =====  =====  =====  =====  =====
+
+For each window row j, r_j = (sum over k of w[fs][k] p[j][k] + 32) >>> 6. Then v = (sum over j of w[fl][j] r_j + 2^13) >>> 14, and the output pixel is v clamped to 0..4095. A cell outside the image gives BACKGROUND instead. The pixel is pushed into the output FIFO in phase II-1 of S5, with pix_tlast set for the last cell of a row segment.
+
+Output FIFO
+~~~~~~~~~~~
+
+The FIFO holds four pixels. pix_tvalid, pix_tdata and pix_tlast come from registers, and the head is shown in the cycle after it is pushed into an empty FIFO. A pixel leaves when pix_tvalid and pix_tready are high. ``fifo_full_q`` is set when the count after the current edge is three or more, so at most one push can follow the stall and the FIFO never overflows. pix_tready reaches only the FIFO.
+
+Grid start and end
+------------------
+
+Writing CTRL.START while the engine is idle starts a grid. The sequencer restarts at tile 0, the loader's count returns to 0, the cell count returns to 0, anchored is cleared, and req_next - fill_next is added to discard, so that lines still arriving from the previous grid are dropped and never match the new image, whose lines are numbered from 0 again. The engine is busy from the start until the last cell of the grid has been pushed into the output FIFO. A START written while busy is ignored.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on clk_hk. The register file itself is in the clk_core domain.
+
+* On the clk_hk side, ``req_hk`` is set when reg_req is high, ``req_hk`` is low and the synchronized acknowledge is low. In that cycle reg_addr, reg_we and reg_wdata are captured into bus registers that have no reset. ``req_hk`` is cleared when reg_req is low and reg_ack is high.
+* On the clk_core side, ``req_hk`` passes through a two-flop ``ore_sync``. When the synchronized request is high and ``ack_core`` is low, the access is made in that cycle and ``ack_core`` is set. A read captures the addressed register into a read-data register that has no reset. ``ack_core`` is cleared when the synchronized request is low.
+* Back on the clk_hk side, ``ack_core`` passes through a two-flop ``ore_sync``. reg_ack is a register set when ``req_hk`` and the synchronized acknowledge are high, and in the same edge reg_rdata takes the core's read data, which is stable by then. reg_ack is cleared when the synchronized acknowledge is low.
+
+Writes to set-up registers and coefficients while the engine is busy are acknowledged and have no effect, so a grid runs with the set-up that it started with. Reads are always allowed. The register map is in the interface specification.
+
+Resets
+------
+
+rst_core_n and rst_hk_n are active low, asserted asynchronously and released through ``ore_reset_sync`` (two flops) in their own domains. A reset of one domain clears only that domain.
+
+* rst_core_n clears the engine, the ring state, the FIFO, the set-up registers and coefficients (to zero) and the core side of the handshake. The memory controller's fill and request ports and the DEM cache share this reset, and so must the compressor's pix\_ input, which drops a partial row segment. A row segment cut by a core reset is never completed.
+* rst_hk_n clears the clk_hk side of the handshake and reg_ack. The bus registers keep their contents.
+
+Minimum lengths: rst_core_n low for 12 clk_core cycles, which covers three clk_hk cycles so that the clk_hk side always sees the core's acknowledge fall, and rst_hk_n low for 4 clk_hk cycles. No port accepts a transfer while its logic is in reset: fill_tready, dem_tready and lreq_valid are low and pix_tvalid is low during a core reset and until its release has passed the synchronizer, and reg_ack is low during an hk reset.
+
+Outcome of a reset in each phase of a register transfer:
+
+* An hk reset before the core has seen the request drops the transfer. If reg_req is still high after the release, a new transfer starts with a fresh capture of the bus.
+* An hk reset after the core has made the access leaves the access made. The core sees the request fall and clears its acknowledge. If reg_req is still high after the release, the same access is made again once that acknowledge has fallen.
+* A core reset while the request is high clears the register file and the acknowledge. After the release the core sees the request still high and makes the access again, on the reset register file, so a write lands and a read returns the reset value unless reg_ack had already risen.
+* A core reset after the request has fallen only clears the acknowledge, which the clk_hk side then sees fall.
+
+Scan
+----
+
+Every register is a scan flop. Eight chains are stitched by location after placement: chains 0 to 6 hold clk_core registers in nearly equal lengths and chain 7 holds the clk_hk registers, so no chain changes clock. scan_en drives the test enable of every clock gate, so shift reaches every register. While scan_mode is high, ``ore_reset_sync`` passes its reset pin straight through, so shifting through a synchronizer never resets its domain. The RTL declares the scan ports and ties scan_out low.
