@@ -33,7 +33,7 @@ The interval is II = ceil(80 / LANES): 40 cycles for LANES = 2, 27 for 3 and 20 
 * ``hold``, the residency miss of the cell in S4 (see Residency compare). It is combinational from registers.
 * ``fifo_full_q``, a register set when the output FIFO will hold three or more pixels after the current edge.
 
-While ``stall`` is high, ``phase`` keeps its value, every stage register and the read-side ring state keep their values, and no SRAM is read. The fill side of the ring, the line requests, the DEM tile loader, the output FIFO and the register port keep running. A stall therefore never drops or repeats an SRAM read. A word read in the cycle before a stall is still on the macro's output when the stall ends, because a write does not change A_DOUT, and it is captured then.
+While ``stall`` is high, ``phase`` keeps its value, every stage register keeps its value, and no SRAM is read. The only read-side ring state that moves is what the compare of the held cell changes (see Residency compare), and it repeats the same change in every cycle of a hold. The fill side of the ring, the line requests, the DEM tile loader, the output FIFO and the register port keep running. A stall therefore never drops or repeats an SRAM read. A word read in the cycle before a stall is still on the macro's output when the stall ends, because a write does not change A_DOUT, and it is captured then.
 
 The reference model is cycle-exact, so the latency of every stage is fixed. A cell issued in phase 0 of slot n is pushed into the output FIFO in phase II-1 of slot n+5, counting only cycles without a stall. ``hold`` is a single-cycle loop: the compare at the edge that ends a hold lets the cell read in the next cycle.
 
@@ -145,7 +145,7 @@ discard       lines still to arrive that belong to an earlier placement
 beat          beat count inside the line being received, 0 to 63
 ============  ==============================================================
 
-The resident lines are exactly base <= n < fill_next. All line numbers are 16 bits, and comparisons with base + 32 are made in 17 bits.
+The resident lines are exactly base <= n < fill_next. All line numbers are 16 bits, and comparisons with base + 32 are made in 17 bits. LAST_LINE must be at most 65,534, because the pointers count to LAST_LINE + 1 without wrapping only below that. A larger value gives no defined output.
 
 Window and residency compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,7 +166,7 @@ The eviction guard of the later revision changes only the last rule: base become
 Line requests
 ~~~~~~~~~~~~~
 
-lreq_valid and lreq_data are registers. When the register is empty or its request is taken in the current cycle (lreq_valid and lreq_ready), a new request for req_next is loaded if a grid is running, the ring is anchored, no restart happens in this cycle, req_next < base + 32, req_next <= LAST_LINE and outstanding < 32. Loading increments req_next and outstanding. A request loaded before a restart stays on the port until it is taken, and its line is discarded when it arrives.
+lreq_valid and lreq_data are registers, and lreq_data keeps the last line requested while lreq_valid is low (zero after reset). When the register is empty or its request is taken in the current cycle (lreq_valid and lreq_ready), a new request for req_next is loaded if a grid is running, the ring is anchored, no restart happens in this cycle, req_next < base + 32, req_next <= LAST_LINE and outstanding < 32. Loading increments req_next and outstanding. A request loaded before a restart stays on the port until it is taken, and its line is discarded when it arrives.
 
 Fill
 ~~~~
@@ -203,12 +203,138 @@ For each window row j, r_j = (sum over k of w[fs][k] p[j][k] + 32) >>> 6. Then v
 Output FIFO
 ~~~~~~~~~~~
 
-The FIFO holds four pixels. pix_tvalid, pix_tdata and pix_tlast come from registers, and the head is shown in the cycle after it is pushed into an empty FIFO. A pixel leaves when pix_tvalid and pix_tready are high. ``fifo_full_q`` is set when the count after the current edge is three or more, so at most one push can follow the stall and the FIFO never overflows. pix_tready reaches only the FIFO.
+The FIFO has four entries. pix_tvalid, pix_tdata and pix_tlast come from registers, and the head is shown in the cycle after it is pushed into an empty FIFO. While pix_tvalid is low, pix_tdata and pix_tlast keep the last pixel shown (zero after reset). A pixel leaves when pix_tvalid and pix_tready are high. ``fifo_full_q`` is set when the count after the current edge is three or more, so at most one push can follow the stall and the FIFO never overflows. pix_tready reaches only the FIFO.
 
 Grid start and end
 ------------------
 
-Writing CTRL.START while the engine is idle starts a grid. The sequencer restarts at tile 0, the loader's count returns to 0, the cell count returns to 0, anchored is cleared, and req_next - fill_next is added to discard, so that lines still arriving from the previous grid are dropped and never match the new image, whose lines are numbered from 0 again. The engine is busy from the start until the last cell of the grid has been pushed into the output FIFO. A START written while busy is ignored.
+Writing CTRL.START while the engine is idle starts a grid. The sequencer restarts at tile 0, the loader's count returns to 0, the cell count returns to 0, anchored is cleared, the lines in flight (req_next - fill_next, counted after a line that the fill completes in the same cycle) are added to discard and fill_next is set to req_next, so that lines still arriving from the previous grid are dropped and never match the new image, whose lines are numbered from 0 again. The engine is busy from the start until the last cell of the grid has been pushed into the output FIFO. A START written while busy is ignored.
+
+Protocol model check
+--------------------
+
+The line-request, fill and eviction rules of the strip manager (sections Strip manager, Slots, stall and hold, and Grid start and end) are checked in two Murphi models with rumur. The models were written from this specification alongside the first RTL of ``ore_strip``, not from it. The message model (model/murphi/strip_messages.m) treats every port transfer and every compare as one atomic message and explores every interleaving. The pipeline model (model/murphi/strip_pipeline.m) steps one clk_core cycle a rule, with the compare in phase 0 of S4 and the ring state written later by the fill and request sides. ``make model`` runs both through model/murphi/run.sh, outside CI, with four threads and a limit of five minutes each. A model that runs past the limit fails.
+
+Scale
+~~~~~
+
+Both models run at the smallest ring in which a request can meet a resident line, a line in flight and a discarded line on one slot.
+
+========================  ================  ===============  ===============
+quantity                  design            message model    pipeline model
+========================  ================  ===============  ===============
+ring lines                32                4                4
+banks, slots a bank       8, 4              2, 2             2, 2
+window lines              4                 2                2
+beats (words) a line      64                3                2
+outstanding limit         32                4                4
+last image line           LAST_LINE         9                7
+interval II               20 to 40          none             4
+read phases               1 and 2           one message      1 and 2
+fill input buffer         2                 none             2
+eviction guard            0 (base)          0                0
+========================  ================  ===============  ===============
+
+At the model's scale a window needs both banks, so every hit reads every bank, and the window at the last image line is clamped to one line in one bank.
+
+Message model
+~~~~~~~~~~~~~
+
+The messages are the window compare (a new cell's window, then the repeated compare of a held cell), the line request (loaded into the request register and taken by the memory controller), the fill beat, the last beat of a line, the window read after a hit, grid start and grid end. The memory controller is a queue of accepted requests that returns lines in request order after any delay. A beat waits at the port while its bank is read. A message that the state does not expect stops the check: a beat with no line outstanding, a beat out of step with ``beat``, a last beat at the wrong count, a dropped beat of the current placement, or a stored beat of an earlier placement or of the previous grid.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+Each rule is one cycle. Its inputs are ``fifo_full_q`` for the next cycle, lreq_ready, whether the memory controller drives fill_tvalid, a register write (START or the end of the grid) and, at a slot boundary, the cell that enters S4 (a bubble, or a line with a one-word or straddling column pattern). The tables are the ring state registers, the window registers of S4 (lo, hi, w0, w1), the request register, the two-entry fill buffer with its registered fill_tready, the bank-busy rule, the ring words and each bank's A_DOUT. ``stall`` is ``hold`` OR ``fifo_full_q`` and nothing else. While it is high, ``phase``, the stage and the capture flops hold, and no bank is read. The fill side, the request side and the compare keep running. A_DOUT changes only on a read, so a fill write and a cycle without a read leave it unchanged. Every decision uses the register values from the start of the cycle.
+
+Properties
+~~~~~~~~~~
+
+=======================  =================================================================================
+property                 how it is checked
+=======================  =================================================================================
+slot ownership           A fill write never lands in the slot of a resident line, and resident lines never span more than one ring. One line and the line a ring later are never both in flight for the current placement.
+data                     Every word of every resident line holds that line of the current grid (a line tag per word, kept only where it is meaningful). A window read returns its own lines, and in the pipeline model each capture takes the word of its own line and column. A word read is never replaced before its capture.
+order                    Lines of the current placement are in flight and stored in request order, after every line of an earlier placement. ``discard`` equals the number of lines in flight that belong to an earlier placement. ``outstanding`` equals the lines on the request port, at the memory controller and in the fill buffer.
+deadlock                 No stuck or stuttering state (rumur's deadlock check). A hold ends within 27 messages in the message model and within 9 cycles in which the memory controller is ready on both ports in the pipeline model, so a memory controller that is ready infinitely often always ends a hold. From every state a state without a hold can be reached (rumur liveness).
+=======================  =================================================================================
+
+Cover points show that each case named below is reached: a restart above the oldest line with lines in flight, a restart past every requested line with the ring full, a jump of a ring length onto a full ring during a hold, a grid start with lines in flight and with beats in the fill buffer, a fill beat stored into a bank of the held window, an output stall at the compare and between the two reads of a straddling window, a fill beat waiting for a read, and a restart with beats in the fill buffer.
+
+Results
+~~~~~~~
+
+Run by model/murphi/run.sh with rumur 2025.02.02 (Debian package), ``cc -std=c11 -O2 -mcx16``, four threads.
+
+===============  ==========  ============  ==========  =========
+model            states      rules fired   time        verdict
+===============  ==========  ============  ==========  =========
+messages         27,260      77,132        2 s         no error
+pipeline         125,154     1,209,360     40 s        no error
+===============  ==========  ============  ==========  =========
+
+The pipeline model spends about 10 s on the states and 30 s on the liveness property. The whole script, with generation and compilation, takes about 53 s. With the eviction guard set to 1 and to 2 both models also pass (27,612 and 26,448 states for the message model, 130,902 and 127,992 for the pipeline model). A guard of 3 deadlocks at this scale, because the guard and the window together must fit in the ring (GUARD + 4 <= 32 at full size, GUARD + 2 <= 4 in the model).
+
+Findings
+~~~~~~~~
+
+* Grid start as first written counted the lines in flight twice. It added req_next - fill_next to ``discard`` and left fill_next as it was, so the restart at the first compare of the new grid added the same lines again. Lines of the new grid were then dropped, and the next one was stored under the number of the first. With fill_next set to req_next in the start, as Grid start and end now reads, both models pass. A start that only clears ``anchored`` and leaves the discard to that restart also passes both.
+* A line whose last beat is taken in the start cycle must not be counted both as completed and as still in flight. Counted from the values at the start of the cycle, ``discard`` ends one too high and the first line of the new grid is dropped. Grid start and end now counts the lines in flight after that line. The RTL and the reference model take the beat and count it so, while the pipeline model takes no beat in a start cycle, which gives the same ring state one cycle later.
+* ``base`` must move during a stall. The compare in phase 0 moves it in every cycle of a hold, as Slots, stall and hold and the residency compare state. With ``base`` frozen during a stall, a window one ring ahead of a full ring is never requested and the hold never ends.
+* The restart cycle must take no fill beat, because a restart rewrites ``discard`` and fill_next from the values at the start of its cycle. The rule in Fill is needed.
+* The table of shared resources in the interface specification describes line n, still in flight, being stored before line n + 32 overwrites it. With the outstanding limit at one ring, line n + 32 can only be requested once line n has been stored or discarded, so only a discarded line n can still be in flight and it is dropped. The outcome stated there is right but never arises for a live line.
+* In the phase schedule of this specification ``hold`` is raised only in phase 0, where no read is scheduled, so the stall term in the read enables matters for output stalls in phases 1 and 2. There it keeps A_DOUT from being overwritten before its capture.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pixel values are replaced by line tags, and only the word index within a line is kept. Sample clamping, the pair select, the window extraction and the resampler are left out. A cell outside the image behaves as a bubble and is modelled as one. ``fifo_full_q`` is a free input in every cycle, which allows more stalls than the design can cause. In the design both terms of ``stall`` rise only in phase 0, so the stalls in phases 1 and 2 that the model explores are a superset. The memory controller is well behaved, so the framing bits of STATUS are not reached, and a framing mismatch is treated as a model error. Resets, the register port, the DEM side and a change of LAST_LINE between grids are not modelled. The registered form of ``hold`` is not modelled separately, since it reads the same values one cycle earlier.
+
+Decisions
+~~~~~~~~~
+
+* The scale was chosen so that each run stays well under the limit while a line, the line a ring later and a discarded line can all meet on one slot. LAST_LINE leaves room for a jump of more than a ring past a full ring.
+* A start takes no fill beat in its cycle. The design takes one and counts it as Grid start and end says; both keep ``discard`` equal to the lines of earlier placements.
+* Two bookkeeping bits travel with each line in flight and are never seen by the design. One marks a line of an earlier placement and the other a line of an earlier grid. They turn "discarded exactly when it should be" and "never taken as the new image's" into plain checks.
+* Fairness is expressed as a bound on a hold. The message model counts every message during a hold. The pipeline model counts the cycles in which the memory controller is ready on both ports. The bounds are the smallest that pass (26 and 8 fail).
+* Ring words, request and queue entries, window registers and A_DOUT are undefined whenever nothing can read them, so the checks see only meaningful state.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each of these copies of the models, changed in one place, was run through the same script and failed.
+
+================================================  ==========  ===================================================================
+change                                            model       first error found
+================================================  ==========  ===================================================================
+grid start as first written                       messages    discard no longer equals the lines of earlier placements
+same, with only the checks a testbench can see    messages    deadlock with the window on the last line
+same                                              pipeline    lines of the current placement out of request order
+fill beat taken in the start cycle                pipeline    discard no longer equals the lines of earlier placements
+fill beat taken in the restart cycle              pipeline    discard no longer equals the lines of earlier placements
+no discard at a restart                           messages    discard no longer equals the lines of earlier placements
+``base`` moves only on a hit                      messages    deadlock
+``base`` frozen during a stall                    pipeline    hold outlasts its cycle bound
+held stage keeps reading its banks                messages    deadlock
+read enables not qualified by ``stall``           pipeline    word read replaced before its capture
+``beat`` cleared by a restart                     pipeline    fill beat counted out of step
+eviction guard of 3 at model scale                both        deadlock, hold outlasts its cycle bound
+================================================  ==========  ===================================================================
+
+With the deadlock check off and one start per grid, the grid start as first written fails next on a line stored under the number of another.
+
+Testbench scenarios
+~~~~~~~~~~~~~~~~~~~
+
+Each counterexample becomes a directed run of the top-level testbench, checked against the reference model.
+
+* Grid start with lines in flight. Keep fill_tvalid low from the last cell of a grid until after the first compare of the next, so that k >= 1 lines requested ahead are still in flight, and write CTRL.START as soon as STATUS.BUSY falls. Let the first window of the new grid start at line 0. Its output must match the reference for its own image. With the first wording of Grid start and end, lines 0 to k - 1 of the new grid were dropped and line k was stored as line 0, or the hold never ended when the window sat on LAST_LINE.
+* Start beside a last beat. Repeat the run above while moving the fill timing one cycle at a time, so that in one run the last beat of a line of the previous grid is at the head of the fill buffer in the cycle in which the start takes effect. The first line of the new grid must be stored and used.
+* Forward jump onto a full ring. With lines n to n + 31 resident, let the next window start at n + 31 (within the requested lines) and, in a second run, past req_next. The hold must end in both.
+* Window on the last line. A cell whose clamped window lies on LAST_LINE, not yet resident, must be held until the line is stored, with the fill writing the bank that the window reads.
+* Output stall between the two reads. Hold pix_tready low so that ``fifo_full_q`` rises in phase 2 of a cell whose window straddles a word boundary. The pixel must match the reference.
+* Restart beside a last beat. Jump the window above ``base`` in the cycle in which a line's last beat is at the head of the fill buffer. The first line of the new placement must be stored and used.
+* Restart in the middle of a line. Restart while ``beat`` is between 1 and 62. The remaining beats must be dropped, and no FILL_FRAMING must be set.
 
 Register port
 -------------
@@ -227,7 +353,7 @@ Resets
 rst_core_n and rst_hk_n are active low, asserted asynchronously and released through ``ore_reset_sync`` (two flops) in their own domains. A reset of one domain clears only that domain.
 
 * rst_core_n clears the engine, the ring state, the FIFO, the set-up registers and coefficients (to zero) and the core side of the handshake. The memory controller's fill and request ports and the DEM cache share this reset, and so must the compressor's pix\_ input, which drops a partial row segment. A row segment cut by a core reset is never completed.
-* rst_hk_n clears the clk_hk side of the handshake and reg_ack. The bus registers keep their contents.
+* rst_hk_n clears the clk_hk side of the handshake, reg_ack and reg_rdata. The bus registers keep their contents.
 
 Minimum lengths: rst_core_n low for 12 clk_core cycles, which covers three clk_hk cycles so that the clk_hk side always sees the core's acknowledge fall, and rst_hk_n low for 4 clk_hk cycles. No port accepts a transfer while its logic is in reset: fill_tready, dem_tready and lreq_valid are low and pix_tvalid is low during a core reset and until its release has passed the synchronizer, and reg_ack is low during an hk reset.
 
