@@ -20,24 +20,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.1428, "target_ns": 7.1428},
-    {"port": "clk_hk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.1428,
+      "target_ns": 7.1428
+    },
+    {
+      "port": "clk_hk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_hk_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_hk_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ortho_engine_tb",
-    "files": ["model/ore_model.sv", "tb/ortho_engine_tb.sv"],
+    "files": [
+      "model/ore_model.sv",
+      "tb/ore_tb_memory.sv",
+      "tb/ore_tb_dem_cache.sv",
+      "tb/ore_tb_compressor.sv",
+      "tb/ortho_engine_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=misses",
+      "+test=refetch",
+      "+test=jumps",
+      "+test=edges",
+      "+test=backpressure",
+      "+test=tiles",
+      "+test=images",
+      "+test=registers",
+      "+test=resets"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ore_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_cell", "claimed": 40},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_cell",
+    "claimed": 40
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

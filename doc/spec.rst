@@ -40,7 +40,7 @@ The reference model is cycle-exact, so the latency of every stage is fixed. A ce
 Ground grid and walk
 --------------------
 
-The grid is made of tiles. A tile is 16 by 16 DEM quads, and each quad covers D by D ground cells, where D = 2^GRID.SUBDIV (1, 2 or 4; the value 3 in GRID.SUBDIV is taken as 2). A tile therefore has 16D rows of 16D cells. The grid is TX = GRID.TILES_X + 1 tiles wide and TY = GRID.TILES_Y + 1 tiles high.
+The grid is made of tiles. A tile is 16 by 16 DEM quads, and each quad covers D by D ground cells, where D = 2^GRID.SUBDIV for field values 0 to 2 (D = 1, 2 or 4), and the field value 3 also gives D = 4. A tile therefore has 16D rows of 16D cells. The grid is TX = GRID.TILES_X + 1 tiles wide and TY = GRID.TILES_Y + 1 tiles high.
 
 The walk visits tiles in raster order (tile index t = ty * TX + tx) and, inside a tile, rows top to bottom and cells west to east. A row of one tile is a row segment, and pix_tlast is set on the last pixel of every row segment. The DEM cache sends each tile once, in the same order. The compressor receives the grid as a sequence of row segments of 16D pixels. This order keeps the DEM port free of any tile number and keeps the walk inside one tile at a time, at the cost of row segments that the compressor must place itself.
 

@@ -1,0 +1,122 @@
+Njombe-ORE verification
+=======================
+
+The top-level testbench ``ortho_engine_tb`` drives ``ortho_engine`` (instance ``dut``) and the cycle-exact reference model ``ore_model`` (instance ``ref_model``) from the same inputs. Every clk_core output of the two is compared at every falling edge of clk_core, and reg_ack at every falling edge of clk_hk, with reg_rdata compared while reg_ack is high. The first difference ends the run with ``BENCH FAIL``, the cycle, the signal and both values. Comparison starts once each reset has been seen low at a clock edge, so no output is judged before reset has acted.
+
+The model is used for nothing else. The stream models and the checks below were written from the specification and the interface specification alone, so a fault shared by the model and the RTL is still caught by them where it changes a count, a frame or a register value.
+
+Testbench
+---------
+
+clk_core runs at the period given by ``+period_ns`` (7.1428 ns by default). clk_hk runs at 20 ns and starts 3.3 ns in, so its edges drift across the clk_core cycle. scan_en, scan_mode and scan_in are held at zero.
+
+Four models surround the design. The three stream models share rst_core_n with the engine, as the integration notes require.
+
+====================  =====================================================================================
+model                 behaviour
+====================  =====================================================================================
+``ore_tb_memory``     takes line requests in order and returns 64 beats a line after a set latency. Request ready and beat gaps follow a seeded xorshift generator. Pixel k of line n of image i is a 12-bit hash of (i, n, k), and the upper four bits of each lane carry random values. It can misplace fill_tlast on one line.
+``ore_tb_dem_cache``  sends the tiles of a grid once each, in raster order, 256 quads a tile with dem_tlast on the last. Post heights come from one of seven terrain functions. Beat gaps and a pause before each tile are set per run, and it can misplace dem_tlast on one tile.
+``ore_tb_compressor`` takes pixels always, at a random rate, or with a stop after each pixel that begins 0 to 40 cycles after the transfer and lasts 3, 45, 130 or 170 cycles, so stops begin at every phase of the interval and meet every FIFO depth.
+register driver       tasks in the testbench that make four-phase transfers on clk_hk. Inputs change at the falling edge of clk_hk and reg_req is held until reg_ack is seen, as software would.
+====================  =====================================================================================
+
+Checks
+------
+
+Besides the model comparison, the testbench checks:
+
+* the number of pixels per grid, 256 D\ :sup:`2` TX TY, and that no pixel arrives beyond it;
+* pix_tlast on exactly every 16D-th pixel, counted from the start of the grid or from the last core reset;
+* every pixel of a grid whose cells are all outside the image equals BACKGROUND;
+* STATUS on every poll: CELLS lies between the pixels taken when the request rose and those taken when reg_ack rose plus the four that the output FIFO holds, BUSY is high while more than four pixels are still due and low once all are taken, and unlisted bits are zero;
+* STATUS at the end of a grid: BUSY low, CELLS equal to the cell count, and the framing bits as the stream faults of the run require;
+* read-back of every register against a shadow copy that follows the writes, the busy rule and the resets, with unlisted addresses and bits reading zero and STRIP_CTRL reading zero in the base revision;
+* AXI4-Stream rules on lreq and pix (valid never withdrawn, data stable while waiting), pix_tdata[15:12] zero, requested lines within LAST_LINE, and at most 32 lines outstanding;
+* every line requested is delivered whole and taken by the engine by the end of the run (no fill beat dropped);
+* fill_tready, dem_tready, lreq_valid and pix_tvalid low while rst_core_n is low, and reg_ack low while rst_hk_n is low;
+* in the workload run, the same number of cycles between every pair of consecutive pixels.
+
+Every run has a watchdog on clk_core cycles, and every wait for a port has its own time-out. Each check above, except the data-stability rule of the streams, was seen to fail once on a copy of the model with a matching fault placed in both the reference and the design position, and the model comparison was seen to fail on a fault in the design position alone.
+
+Camera set-up
+-------------
+
+Every run uses an affine camera. Both denominators hold only the constant term, normally c[0][1] = c[0][3] = 4096, so Q = 4096 x 16384 >>> 12 = 16384 and the quotient is exactly 64 N. With LINE_SCALE = 1024 the line in sixteenths of a pixel is then 16 LINE_OFF + N, and a coefficient c on a term of value m moves it by c m / 4096 sixteenths. The sample works the same way.
+
+The normalizers use DLAT = DLON = 1024 and LAT_SCALE = LON_SCALE = 32768, so P = 512 (R - R\ :sub:`c`) and L = 512 (C - C\ :sub:`c`) about a chosen centre cell. A coefficient c on P then moves the line by c/8 sixteenths per grid row. Heights enter through H = (h - H_OFF) H_SCALE / 256, and the terrain of the DEM cache gives the shape (a mesa for refetches, plateaus for jumps, noise for the image edges). Small coefficients on every higher-order term of the sample numerator carry each monomial to the output. One grid of the tiles run leaves the affine camera: it adds small terms of every order to both denominators, so that the lanes that sum the denominators see varied products.
+
+A hit needs the lowest window line at or above the oldest line held, so a window that moves up always restarts the ring in the base revision. The workload therefore moves the line down along the walk order. Tiles stacked north to south keep that order across tile changes, while tiles side by side return to the top of the grid and restart the ring.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. All runs together take about 15 s of Verilator simulation on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 28 10
+
+   * - run
+     - stimulus
+     - rules exercised
+     - review
+   * - workload
+     - One tile of D = 2 (1,024 cells) with the line moving 6/16 per row, then four tiles stacked north to south with D = 1 (1,024 cells). Fast fill, fast DEM cache, compressor always ready.
+     - interval and slot timing, residency hits, tile loading into finished quads, every monomial
+     - S2, R5
+   * - misses
+     - One line per row against a fill that delivers a line in about 1,024 cycles, so the bottom window line misses at the start of every row and arrives during the hold. Misses fall on all eight banks. Random request ready, negative DLAT.
+     - hold, fill during a hold, bank ownership by the fill
+     - R1
+   * - refetch
+     - A mesa lifts the line by four lines, so rows that cross it move the window above the oldest line held.
+     - restart on lo < base, discard of lines in flight, a request left on the port across a restart
+     - R1
+   * - jumps
+     - Plateaus move the window 40 lines twice, after the ring has filled, then 30 lines twice. Cells outside the image lie between rows.
+     - restart on lo > req_next, discard, base following a held window
+     - S1
+   * - edges
+     - A six-line image with windows on lines 0 to 5 against samples 0, 1, 254 and 255, and cells outside on all four sides. A third grid has a line denominator of 96, so |N| >= 4 |Q| in its first and last rows, and a negative sample denominator.
+     - clamping of lines and samples, outside cells, BACKGROUND, divider limits
+     - R3
+   * - backpressure
+     - Every window spans two words. The compressor stops after each pixel at every phase of the interval. The second grid adds misses, so holds and a full output FIFO meet.
+     - fifo_full_q stall, reads held over a stall, FIFO depth
+     - R2
+   * - tiles
+     - 2 by 2 tiles of D = 1 from a DEM cache that pauses before every tile (bubbles, including the first tile after reset). GRID.SUBDIV = 3 with two stacked tiles from a fast DEM cache, which waits for the walk. Two tiles side by side with D = 2 and full rational polynomials.
+     - tile order, DEM free limit, bubbles at issue, SUBDIV = 3, saturated terms, inexact quotients
+     - R4, S4
+   * - images
+     - Two images on the same lines (4142 to 4159) with different pixel functions, without a reset. A fill latency of 2,000 cycles leaves lines of the first image in flight at its end.
+     - START clears the anchor and discards lines in flight
+     - S3
+   * - registers
+     - Read-back of the map while idle, writes while busy, START while busy, STATUS polls, misplaced fill_tlast and dem_tlast, then a grid with every cell outside.
+     - busy rule, framing bits and their clearing, unlisted addresses
+     -
+   * - resets
+     - Random register contents, then each reset alone and both together at minimum length. An access held across each reset. A reset of each kind in each of 36 clk_core cycles from the request. A core reset in mid-row with the fill in mid-line and the DEM cache in mid-tile, then rows of another length. A housekeeping reset in mid-grid. A START held across a core reset, which runs a grid on the reset register file while the DEM cache offers a quad in the first cycle after the reset.
+     - the outcome of a reset in each phase of a transfer, domain separation, port silence during reset, row framing after a core reset
+     - R9, R10, S5
+
+For a reset during a transfer the testbench expects the following, from the specification, section Resets. After a housekeeping reset a write always lands and a read returns the register. After a core reset, or both, the access counts only if reg_ack was seen after the core reset ended: a write then lands and a read returns zero. Otherwise the access was made before the reset, so a write is cleared by it and a read returns the old value. A transfer lasts at most 27 clk_core cycles from request to the fall of reg_ack, so the 36 offsets cover it.
+
+Throughput figure
+-----------------
+
+The workload run prints two figures, measured at the transfer (pix_tvalid and pix_tready) of the first and the last pixel of a grid:
+
+* ``FIGURE cycles_per_cell N``, with N = (last - first) / (cells - 1) over the 1,024 cells of one tile;
+* ``FIGURE cycles_per_cell_tiles N``, the same over the four-tile grid.
+
+Both were 40.00 with LANES = 2, the interval of the specification. The run also fails if the spacing of any two pixels differs from the first, so a single bubble or stall in a resident stream is caught.
+
+Limits
+------
+
+* A stall can only begin in phase 0 of a slot, because ``hold`` is raised there and ``fifo_full_q`` rises only with a push in phase II-1. The backpressure run therefore varies the phase at which the compressor stops, and no stall falls between the two reads of a cell.
+* Pixel values are checked only by the model comparison. The independent checks cover counts, framing, BACKGROUND, registers and stream rules.
+* The eviction guard is not exercised. STRIP_CTRL is checked to read zero, as in the base revision.
