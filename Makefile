@@ -1,0 +1,157 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := ortho_engine
+ifndef LANES
+LANES := $(shell sed -n 's/.*parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' rtl/$(DESIGN).sv | head -n 1)
+endif
+THREADS ?= 8
+SYNTH_THREADS ?= 4
+BUILD := build
+
+# KIT
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lef/$(macro).lef)
+export SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+export SETRC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+# DESIGN
+RTL_FILES := $(shell jq -r '.files | join(" ")' design.json)
+export DESIGN LANES THREADS SYNTH_THREADS
+export NETLIST := $(BUILD)/synth/LANES$(LANES)/$(DESIGN).v
+export SDC_FILE := flow/constraints/func.sdc
+export SHIFT_SDC := flow/constraints/shift.sdc
+CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC)
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: all synth cell-count flow ci model xreset signoff clean FORCE
+all: flow
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step reruns on
+# new content and never on a new date alone.
+define update_stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); printf '%s\n' $(3); } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# SYNTHESIS
+define synth_rule
+$(BUILD)/synth/LANES$(1)/inputs.sha256: FORCE
+	$$(call update_stamp,$$@,$$(RTL_FILES) design.json flow/synth.tcl flow/scan_map.v,LANES=$(1))
+
+$(BUILD)/synth/LANES$(1)/$(DESIGN).v: $(BUILD)/synth/LANES$(1)/inputs.sha256
+	@echo "synth LANES=$(1)"
+	@start=$$$$(date +%s); \
+	LANES=$(1) OUT_DIR=$(BUILD)/synth/LANES$(1) RTL_FILES="$$(RTL_FILES)" \
+	  yosys -c flow/synth.tcl -l $(BUILD)/synth/LANES$(1)/synth.log > /dev/null \
+	  || { tail -n 20 $(BUILD)/synth/LANES$(1)/synth.log; exit 1; }; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(BUILD)/synth/LANES$(1)/seconds
+
+synth-lanes-$(1): $(BUILD)/synth/LANES$(1)/$(DESIGN).v
+.PHONY: synth-lanes-$(1)
+endef
+$(foreach lanes,2 3 4 $(filter-out 2 3 4,$(LANES)),$(eval $(call synth_rule,$(lanes))))
+
+synth: $(NETLIST)
+
+# The three runs are single-threaded apart from the parser, which gets at most SYNTH_THREADS threads.
+cell-count:
+	$(MAKE) --no-print-directory -j 3 synth-lanes-2 synth-lanes-3 synth-lanes-4
+	tclsh scripts/count_cells.tcl $(SLOW_LIBS) -- $(foreach lanes,2 3 4,$(BUILD)/synth/LANES$(lanes)) \
+	  | tee $(BUILD)/synth/cell_count.txt
+
+# LAYOUT STAGES
+# Each stage reads IN_DB and writes OUT_DB in build/<stage>/. A stage exists while its script does, and the
+# chain ends at the first stage that has none.
+STAGE_NAMES := floorplan pdn place detail cts route final
+floorplan_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+pdn_SCRIPTS := flow/pdn.tcl
+place_SCRIPTS := flow/place.tcl
+detail_SCRIPTS := flow/detail_place.tcl
+cts_SCRIPTS := flow/cts.tcl
+route_SCRIPTS := flow/route.tcl
+final_SCRIPTS := flow/final.tcl
+
+stage_script = $(firstword $($(1)_SCRIPTS))
+find_stages = $(if $(1),$(if $(wildcard $(call stage_script,$(firstword $(1)))),$(firstword $(1)) $(call find_stages,$(wordlist 2,$(words $(1)),$(1)))))
+STAGES := $(strip $(call find_stages,$(STAGE_NAMES)))
+
+define stage_rule
+$(BUILD)/$(1)/inputs.sha256: FORCE | $(or $(2),$(NETLIST))
+	$$(call update_stamp,$$@,$(or $(2),$(NETLIST)) $(wildcard $($(1)_SCRIPTS)) flow/checks.tcl $(CONSTRAINTS),LANES=$(LANES))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
+	@echo "$(1): $(call stage_script,$(1))"
+	@IN_DB=$(2) OUT_DB=$$@ REPORT_DIR=$(BUILD)/$(1) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(call stage_script,$(1)) \
+	  > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@test -s $$@ || { echo "$(1): no database written"; exit 1; }
+
+$(1): $(BUILD)/$(1)/$(DESIGN).odb
+.PHONY: $(1)
+endef
+
+link_stages = $(if $(1),$(eval $(call stage_rule,$(firstword $(1)),$(2)))$(call link_stages,$(wordlist 2,$(words $(1)),$(1)),$(BUILD)/$(firstword $(1))/$(DESIGN).odb))
+$(call link_stages,$(STAGES),)
+
+$(foreach stage,$(filter-out $(STAGES),$(STAGE_NAMES)),$(eval $(stage): ; @echo "$(stage): $(call stage_script,$(stage)) does not exist yet"; exit 1))
+
+flow: place
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the last line counts them.
+CI_STEPS := ci-checks ci-xreset ci-flow ci-early ci-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-checks:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+# Detailed placement is the first stage whose supply check sees every cell in a row.
+ci-flow: detail
+
+ci-xreset: xreset
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/$(DESIGN).odb --out $(BUILD)/signoff-early
+
+ci-floorplan: place
+	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$(BUILD)/place/$(DESIGN).odb CHECK_STAGE=place \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: $(CI_STEPS)
+
+model:
+	model/murphi/run.sh
+
+xreset:
+	scripts/xreset.sh
+
+signoff: $(BUILD)/$(lastword $(STAGES))/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/signoff-ci $(BUILD)/signoff-early $(foreach stage,$(STAGE_NAMES),$(BUILD)/$(stage))
+
+FORCE:
