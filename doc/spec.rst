@@ -30,7 +30,7 @@ The interval is II = ceil(80 / LANES): 40 cycles for LANES = 2, 27 for 3 and 20 
 
 ``stall`` is the OR of two terms, and every decision below uses register values from the start of the cycle:
 
-* ``hold``, the residency miss of the cell in S4 (see Residency compare). It is combinational from registers.
+* ``hold``, the residency miss of the cell in S4 (see Residency compare). Its value in a cycle is the compare of that cycle's registers, but it is held in a flop that is loaded one cycle early from their next-state values, so that the loop to the SRAM enables starts at a register.
 * ``fifo_full_q``, a register set when the output FIFO will hold three or more pixels after the current edge.
 
 While ``stall`` is high, ``phase`` keeps its value, every stage register keeps its value, and no SRAM is read. The only read-side ring state that moves is what the compare of the held cell changes (see Residency compare), and it repeats the same change in every cycle of a hold. The fill side of the ring, the line requests, the DEM tile loader, the output FIFO and the register port keep running. A stall therefore never drops or repeats an SRAM read. A word read in the cycle before a stall is still on the macro's output when the stall ends, because a write does not change A_DOUT, and it is captured then.
@@ -368,3 +368,31 @@ Scan
 ----
 
 Every register is a scan flop. Eight chains are stitched by location after placement: chains 0 to 6 hold clk_core registers in nearly equal lengths and chain 7 holds the clk_hk registers, so no chain changes clock. scan_en drives the test enable of every clock gate, so shift reaches every register. While scan_mode is high, ``ore_reset_sync`` passes its reset pin straight through, so shifting through a synchronizer never resets its domain. The RTL declares the scan ports and ties scan_out low.
+
+Floorplan
+---------
+
+The block is sized from its first full synthesis (LANES = 2, placement 2 in runs/). Standard cells after scan mapping take 736,547 um2 and the nine macros 659,980 um2 (eight strip banks of 596.48 by 118.78 um and the DEM bank of 784.48 by 118.78 um). At 52% starting utilization the core needs 2.686 mm2, which at 3:2 gives a core of 2,007 by 1,338 um. A margin of 15.4 um on each side makes the die 2,038 by 1,368 um. The floorplan script derives these numbers from the netlist at every run, so they follow the RTL.
+
+* The strip banks form one column against the east edge, flush with the north edge. They stand as four pairs (banks k and k + 4), the upper bank R0 and the lower bank MX, so that both face a 70 um channel with their pins. The column is 8 x 118.78 + 4 x 70 = 1,230 um tall, which leaves 108 um below it for the pix\_ pins.
+* The DEM bank sits in the north-west corner at R0 with its pins facing south into the sequencer.
+* No macro is rotated, so their Metal2 pins stay on the vertical tracks.
+* Logic runs west to east below the DEM bank and beside the column, and the strip manager and resampler settle against the column's west face, level with its middle channels.
+* Pins: dem\_ on the west edge below the DEM bank, fill\_ and lreq\_ on the north edge just west of the column, pix\_ on the east edge below the column, reg\_, clk_hk, the resets and scan\_ on the south edge, and clk_core at the south-west corner.
+* For the ECO, global placement runs at a density of 0.50, and 76 spare-cell groups stand on a 150 um pitch.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows. TopMetal1 straps of 4 um run north-south at 100 um per net and are the block's supply pins. Metal5 straps of 2 um at a 20 um pitch run east-west over every SRAM, crossing its VDD!, VDDARRAY! and VSS! pins on Metal4, and join the TopMetal1 straps. TopMetal2 is left to the chip.
+
+Power at the slow corner with 10% input activity was estimated at 49.9 mW (8.5 mW in the SRAMs), about 46 mA at 1.08 V. The 3% limit is 32 mV a rail. The via stacks from Metal1 to TopMetal1 dominate the drop (20 ohm a cut in the LEF), so they carry four cuts. A scratch analysis with the LEF's resistances gave 0.42% on VDD and 0.33% on VSS with the grid fed over its TopMetal1 straps. These are estimates from placement, not sign-off figures, and they leave most of the limit to the chip level, whose drop adds to the block's.
+
+Clocking and timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_core enters at the south-west corner. The registers' centroid lies about 900 um east and 650 um north of it, so the tree needs a buffered trunk of some 1,550 um before it branches. The targets are 2.7 ns insertion delay from the pin and 0.6 ns skew over every clk_core sink (flops, clock-gate leaves and SRAM clock pins), measured by the project's own script. IHP's fanout limit of 8 binds the tree, and leaves in the register and strip-manager areas drive at most six sinks so that the ECO's flops can join them.
+
+The period is 7.143 ns. With 0.2 ns of setup uncertainty and 5% derates, a register path has about 6.6 ns of logic and wire. The SRAMs' clock-to-output at the slow corner is up to 5.57 ns, 5.85 ns with the derate, so each A_DOUT goes straight into a capture flop and keeps about 0.75 ns of slack. The ports have their whole internal share of the period, because every input is registered near its pin and every output leaves a register.
+
+The residency loop runs from the compare to the A_MEN and A_REN pins of every SRAM (0.375 ns setup) and to the stage clock-gate enables. Placement 2 showed the combinational compare 0.351 ns short at A_MEN, so ``hold`` is a register computed from the next-state values of the ring and window registers, and the loop is only the OR with ``fifo_full_q`` and the buffer tree that distributes ``stall``.

@@ -33,6 +33,9 @@ module ore_rpc #(
   output logic [7:0]             s3_samp,
   output logic [3:0]             s3_fs,
   output logic                   s3_last,
+  output logic                   s3_load_valid,     // S3 output registers at the next slot_end
+  output logic                   s3_load_outside,
+  output logic [15:0]            s3_load_line,
   output logic                   rpc_busy
 );
 
@@ -222,10 +225,14 @@ module ore_rpc #(
   );
 
   // S3 OUTPUT REGISTERS
+  // The strip manager forms its hold one cycle ahead, so it also sees what these registers load.
   logic output_enable;
   logic output_clk;
 
-  assign output_enable = slot_end && s2_valid;
+  assign s3_load_valid   = s2_valid;
+  assign s3_load_outside = line_outside || samp_outside;
+  assign s3_load_line    = line_whole;
+  assign output_enable   = slot_end && s2_valid;
 
   ore_clock_gate u_output_gate (
     .clk         (clk),
@@ -242,8 +249,8 @@ module ore_rpc #(
       s3_samp    <= '0;
       s3_fs      <= '0;
     end else begin
-      s3_outside <= line_outside || samp_outside;
-      s3_line    <= line_whole;
+      s3_outside <= s3_load_outside;
+      s3_line    <= s3_load_line;
       s3_fl      <= line_fraction;
       s3_samp    <= samp_whole;
       s3_fs      <= samp_fraction;

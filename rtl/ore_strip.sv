@@ -1,8 +1,6 @@
 // Strip manager: source line ring, line requests, fill path and window reads (S4).
 module ore_strip #(
-  /* verilator lint_off UNUSEDPARAM */
-  parameter int LANES = 2    // the slot length arrives through phase and slot_end
-  /* verilator lint_on UNUSEDPARAM */
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,6 +20,9 @@ module ore_strip #(
   input  logic [7:0]   s3_samp,
   input  logic [3:0]   s3_fs,
   input  logic         s3_last,
+  input  logic         s3_load_valid,     // S3 registers at the next slot_end
+  input  logic         s3_load_outside,
+  input  logic [15:0]  s3_load_line,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  fill_tdata,   // upper four bits of each lane ignored
@@ -46,6 +47,8 @@ module ore_strip #(
   output logic [191:0] s4_window    // pixel (row j, column k) at bits 12(4j+k) up
 );
 
+  localparam int II = (80 + LANES - 1) / LANES;
+
   // RING STATE
   logic [15:0] base;
   logic [15:0] fill_next;
@@ -58,29 +61,31 @@ module ore_strip #(
 
   // PHASE DECODE
   logic phase_first;
+  logic phase_last;
   logic phase_read;
+  logic phase_read0;
   logic phase_capture0;
   logic phase_capture1;
 
   assign phase_first    = (phase == 6'd0);
+  assign phase_last     = (phase == 6'(II - 1));
   assign phase_read     = (phase == 6'd1) | (phase == 6'd2);
+  assign phase_read0    = (phase == 6'd1);
   assign phase_capture0 = (phase == 6'd2);
   assign phase_capture1 = (phase == 6'd3);
 
   // RESIDENCY COMPARE
   // The window limits lo = clamp(l-1) and hi = clamp(l+2) are not formed here.
   // lo >= base is tested as l > base (or base = 0), and hi < fill_next as
-  // l < fill_next - 2 (or last line < fill_next), to keep hold shallow.
+  // l < fill_next - 2 (or last line < fill_next). These terms of the current
+  // cycle drive restart and the base update, and hi_lt_fill only the hold check.
   logic compare;
   logic lo_ge_base;
   logic hi_lt_fill;
-  logic hit;
 
   assign compare    = phase_first & s3_valid & ~s3_outside;
   assign lo_ge_base = (base == 16'd0) | (s3_line > base);
   assign hi_lt_fill = (~fill_top[16] & (s3_line < fill_top[15:0])) | (cfg_last_line < fill_next);
-  assign hit        = anchored & lo_ge_base & hi_lt_fill;
-  assign hold       = compare & ~hit;
 
   // RESTART AND BASE UPDATE
   logic [15:0] lo;
@@ -238,25 +243,50 @@ module ore_strip #(
     end
   end
 
+  // READ SLOTS
+  // read_due marks the banks read in phases 1 and 2. It is a flop loaded from
+  // the phase and read plan that this edge loads, so that the bank enables and
+  // the fill's bank test start at registers.
+  logic [7:0] read_due;
+  logic [7:0] read_due_new;
+
+  always_comb begin
+    if (stall | phase_read0) begin
+      read_due_new = read_due;
+    end else if (phase_first) begin
+      read_due_new = used_next & {8{s3_valid & ~s3_outside}};
+    end else begin
+      read_due_new = 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_due <= 8'd0;
+    end else begin
+      read_due <= read_due_new;
+    end
+  end
+
   // FILL REMOVAL
   // A bank read wins over the fill beat. The fill tests the read slot without
   // stall, because stall is only ever high in phase 0 (hold is formed there and
   // fifo_full_q can only rise at a push, which ends phase II-1) while reads fall
   // in phases 1 and 2. This keeps stall out of the fill logic and the loop short.
-  logic [7:0] read_due;
   logic [2:0] fill_bank;
   logic       discard_active;
   logic       bank_taken;
+  logic       fill_due;          // head beat leaves unless a restart happens
   logic       fill_pop;
   logic       fill_store;
   logic       beat_last;
   logic       line_end;
 
-  assign read_due       = plan_used & {8{plan_reads & phase_read}};
   assign fill_bank      = fill_next[2:0];
   assign discard_active = (discard != 6'd0);
   assign bank_taken     = read_due[fill_bank] & ~discard_active;
-  assign fill_pop       = (fill_count != 2'd0) & ~restart & ~bank_taken;
+  assign fill_due       = (fill_count != 2'd0) & ~bank_taken;
+  assign fill_pop       = fill_due & ~restart;
   assign fill_store     = fill_pop & ~discard_active;
   assign beat_last      = (beat == 6'd63);
   assign line_end       = fill_pop & beat_last;
@@ -305,10 +335,13 @@ module ore_strip #(
   // line_end and lreq_load (late through lreq_ready) only pick between values
   // prepared in parallel.
   logic        line_stored;
+  logic        line_store_due;    // a line is stored unless a restart happens
   logic        line_dropped;
   logic [5:0]  inflight;
   logic [16:0] lo_top;
   logic [16:0] req_top;
+  logic [15:0] fill_next_kept;
+  logic [16:0] fill_top_kept;
   logic [15:0] fill_next_held;
   logic [15:0] fill_next_stepped;
   logic [16:0] fill_top_held;
@@ -319,29 +352,25 @@ module ore_strip #(
   logic [5:0]  discard_next;
   logic [5:0]  outstanding_next;
   logic [15:0] req_next_held;
+  logic [15:0] base_new;
+  logic [15:0] fill_next_new;
+  logic [16:0] fill_top_new;
+  logic        anchored_new;
 
-  assign line_stored  = line_end & ~discard_active;
-  assign line_dropped = line_end & discard_active;
-  assign inflight     = req_next[5:0] - fill_next[5:0];
-  assign lo_top       = {1'b0, lo} - 17'd2;
-  assign req_top      = {1'b0, req_next} - 17'd2;
+  assign line_stored    = line_end & ~discard_active;
+  assign line_store_due = fill_due & beat_last & ~discard_active;
+  assign line_dropped   = line_end & discard_active;
+  assign inflight       = req_next[5:0] - fill_next[5:0];
+  assign lo_top         = {1'b0, lo} - 17'd2;
+  assign req_top        = {1'b0, req_next} - 17'd2;
 
   // A start turns the lines still due from the previous grid into discards and
   // moves fill_next up to req_next, so that the first restart does not count
   // them a second time.
-  always_comb begin
-    if (restart) begin
-      fill_next_held = lo;
-      fill_top_held  = lo_top;
-    end else if (start) begin
-      fill_next_held = req_next;
-      fill_top_held  = req_top;
-    end else begin
-      fill_next_held = fill_next;
-      fill_top_held  = fill_top;
-    end
-  end
-
+  assign fill_next_kept    = start ? req_next : fill_next;
+  assign fill_top_kept     = start ? req_top : fill_top;
+  assign fill_next_held    = restart ? lo : fill_next_kept;
+  assign fill_top_held     = restart ? lo_top : fill_top_kept;
   assign fill_next_stepped = start ? req_next : fill_next + 16'd1;
   assign fill_top_stepped  = start ? req_top : fill_top + 17'd1;
 
@@ -371,6 +400,10 @@ module ore_strip #(
   end
 
   assign req_next_held = restart ? lo : req_next;
+  assign base_new      = restart ? lo : (compare ? base_kept : base);
+  assign fill_next_new = line_stored ? fill_next_stepped : fill_next_held;
+  assign fill_top_new  = line_stored ? fill_top_stepped : fill_top_held;
+  assign anchored_new  = restart | (anchored & ~start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,24 +416,66 @@ module ore_strip #(
       discard     <= 6'd0;
       beat        <= 6'd0;
     end else begin
-      if (restart) begin
-        base <= lo;
-      end else if (compare) begin
-        base <= base_kept;
-      end
-      fill_next   <= line_stored ? fill_next_stepped : fill_next_held;
-      fill_top    <= line_stored ? fill_top_stepped : fill_top_held;
+      base        <= base_new;
+      fill_next   <= fill_next_new;
+      fill_top    <= fill_top_new;
       req_next    <= lreq_load ? req_next + 16'd1 : req_next_held;
-      if (restart) begin
-        anchored <= 1'b1;
-      end else if (start) begin
-        anchored <= 1'b0;
-      end
+      anchored    <= anchored_new;
       outstanding <= outstanding_next;
       discard     <= discard_next;
       beat        <= beat + {5'd0, fill_pop};
     end
   end
+
+  // REGISTERED HOLD
+  // hold is a flop loaded with the compare of the next cycle, formed on the
+  // cell, phase and ring state that this edge loads, so that stall starts at
+  // registers. The cell is picked by phase alone, which is exact whenever the
+  // next cycle is in phase 0. Restart only picks the result, because a compare
+  // without restart leaves lo >= base and after a restart only the last-line
+  // term can hit. cfg_last_line cannot change while a cell is in S4, since
+  // set-up writes are refused while the engine is busy.
+  logic        phase_first_new;
+  logic        cell_valid_new;
+  logic        cell_outside_new;
+  logic [15:0] line_new;
+  logic        lo_ge_base_new;
+  logic        hi_lt_fill_kept;
+  logic        hi_lt_fill_stepped;
+  logic        hit_kept;
+  logic        hit_new;
+  logic        hold_q;
+
+  assign phase_first_new    = slot_end | (stall & phase_first);
+  assign cell_valid_new     = phase_last ? s3_load_valid : s3_valid;
+  assign cell_outside_new   = phase_last ? s3_load_outside : s3_outside;
+  assign line_new           = phase_last ? s3_load_line : s3_line;
+  assign lo_ge_base_new     = compare | (base == 16'd0) | (line_new > base);
+  assign hi_lt_fill_kept    = (~fill_top_kept[16] & (line_new < fill_top_kept[15:0])) | (cfg_last_line < fill_next_kept);
+  assign hi_lt_fill_stepped = (~fill_top_stepped[16] & (line_new < fill_top_stepped[15:0])) | (cfg_last_line < fill_next_stepped);
+  assign hit_kept           = anchored & ~start & lo_ge_base_new & (line_store_due ? hi_lt_fill_stepped : hi_lt_fill_kept);
+  assign hit_new            = restart ? (cfg_last_line < lo) : hit_kept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+    end else begin
+      hold_q <= phase_first_new & cell_valid_new & ~cell_outside_new & ~hit_new;
+    end
+  end
+
+  assign hold = hold_q;
+
+  // REGISTER CHECKS
+  // hold_q and read_due must equal their combinational forms on this cycle's
+  // registers, the compare as the specification states it and the read slots
+  // of the plan. The reset term keeps the checks quiet before the first reset.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    assert (!rst_n || hold_q == (compare & ~(anchored & lo_ge_base & hi_lt_fill)));
+    assert (!rst_n || read_due == (plan_used & {8{plan_reads & phase_read}}));
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
   // STRIP BANKS
   logic [7:0]  bank_read;

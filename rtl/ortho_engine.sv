@@ -62,24 +62,36 @@ module ortho_engine #(
   );
 
   // SLOT TIMING
+  // hold and fifo_full_q are flops, and phase_last is kept as a flop beside
+  // phase, so that stall and slot_end start at registers.
   logic [5:0] phase;
+  logic       phase_last;
   logic       hold;
   logic       fifo_full_q;
   logic       stall;
   logic       slot_end;
 
   assign stall    = hold || fifo_full_q;
-  assign slot_end = !stall && phase == 6'(II - 1);
+  assign slot_end = !stall && phase_last;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      phase <= 6'd0;
+      phase      <= 6'd0;
+      phase_last <= 1'b0;
     end else if (slot_end) begin
-      phase <= 6'd0;
+      phase      <= 6'd0;
+      phase_last <= 1'b0;
     end else if (!stall) begin
-      phase <= phase + 6'd1;
+      phase      <= phase + 6'd1;
+      phase_last <= (phase == 6'(II - 2));
     end
   end
+
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk_core) begin
+    assert (!core_rst_n || phase_last == (phase == 6'(II - 1)));
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
   // CONTROL AND SET-UP
   logic        start;
@@ -132,6 +144,9 @@ module ortho_engine #(
   logic [7:0]            s3_samp;
   logic [3:0]            s3_fs;
   logic                  s3_last;
+  logic                  s3_load_valid;
+  logic                  s3_load_outside;
+  logic [15:0]           s3_load_line;
 
   logic                  s4_valid;
   logic                  s4_outside;
@@ -178,38 +193,41 @@ module ortho_engine #(
   ore_rpc #(
     .LANES (LANES)
   ) u_rpc (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .phase          (phase),
-    .stall          (stall),
-    .slot_end       (slot_end),
-    .s0_valid       (s0_valid),
-    .s0_lat         (s0_lat),
-    .s0_lon         (s0_lon),
-    .s0_h           (s0_h),
-    .s0_last        (s0_last),
-    .cfg_lat_off    (cfg_lat_off),
-    .cfg_lon_off    (cfg_lon_off),
-    .cfg_lat_scale  (cfg_lat_scale),
-    .cfg_lon_scale  (cfg_lon_scale),
-    .cfg_h_off      (cfg_h_off),
-    .cfg_h_scale    (cfg_h_scale),
-    .cfg_line_off   (cfg_line_off),
-    .cfg_line_scale (cfg_line_scale),
-    .cfg_samp_off   (cfg_samp_off),
-    .cfg_samp_scale (cfg_samp_scale),
-    .cfg_last_line  (cfg_last_line),
-    .coef_step      (coef_step),
-    .coef_lane      (coef_lane),
-    .s3_valid       (s3_valid),
-    .s3_outside     (s3_outside),
-    .s3_line        (s3_line),
-    .s3_fl          (s3_fl),
-    .s3_samp        (s3_samp),
-    .s3_fs          (s3_fs),
-    .s3_last        (s3_last),
-    .rpc_busy       (rpc_busy)
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .phase           (phase),
+    .stall           (stall),
+    .slot_end        (slot_end),
+    .s0_valid        (s0_valid),
+    .s0_lat          (s0_lat),
+    .s0_lon          (s0_lon),
+    .s0_h            (s0_h),
+    .s0_last         (s0_last),
+    .cfg_lat_off     (cfg_lat_off),
+    .cfg_lon_off     (cfg_lon_off),
+    .cfg_lat_scale   (cfg_lat_scale),
+    .cfg_lon_scale   (cfg_lon_scale),
+    .cfg_h_off       (cfg_h_off),
+    .cfg_h_scale     (cfg_h_scale),
+    .cfg_line_off    (cfg_line_off),
+    .cfg_line_scale  (cfg_line_scale),
+    .cfg_samp_off    (cfg_samp_off),
+    .cfg_samp_scale  (cfg_samp_scale),
+    .cfg_last_line   (cfg_last_line),
+    .coef_step       (coef_step),
+    .coef_lane       (coef_lane),
+    .s3_valid        (s3_valid),
+    .s3_outside      (s3_outside),
+    .s3_line         (s3_line),
+    .s3_fl           (s3_fl),
+    .s3_samp         (s3_samp),
+    .s3_fs           (s3_fs),
+    .s3_last         (s3_last),
+    .s3_load_valid   (s3_load_valid),
+    .s3_load_outside (s3_load_outside),
+    .s3_load_line    (s3_load_line),
+    .rpc_busy        (rpc_busy)
   );
 
   ore_coef_file #(
@@ -248,6 +266,9 @@ module ortho_engine #(
     .s3_samp          (s3_samp),
     .s3_fs            (s3_fs),
     .s3_last          (s3_last),
+    .s3_load_valid    (s3_load_valid),
+    .s3_load_outside  (s3_load_outside),
+    .s3_load_line     (s3_load_line),
     .fill_tdata       (fill_tdata),
     .fill_tvalid      (fill_tvalid),
     .fill_tlast       (fill_tlast),
