@@ -19,7 +19,7 @@ Plan review
      - A cell needs lines 100 to 103 and line 103 is missing. The frozen read stage keeps reading its banks, the fill may write a bank only when it is not read, and the hold never falls.
      - serious
      - ``stall`` qualifies every SRAM read enable, so the fill owns the banks during a hold. A_MEN and A_REN are endpoints of the loop.
-     - Murphi pipeline model; ``misses``; placed timing of the loop to A_MEN
+     - Murphi pipeline model; ``misses``; placed timing of the loop to A_MEN (runs/place-3.rst, place-4.rst)
    * - R2
      - A stall between a cell's two reads lets the frozen stage read the second word over the first, so the first word is lost.
      - serious
@@ -44,17 +44,17 @@ Plan review
      - A radix-2 divider needs about 24 cycles and misses the 20-cycle interval of LANES = 4.
      - serious
      - Radix-4 dividers, 11 steps, with scale and offset inside the slot.
-     - divider unit simulation at full range; placed timing of one radix-4 step
+     - every testbench run through the reference model, which checks each cell's line and sample at the output; placed timing (runs/place-4.rst, no divider path among the failing ones)
    * - R7
      - A loop margin measured at placement disappears after the tree, because clock gates' CLK pins are early.
      - serious
      - The gates' offset is modelled as latency before the tree, and the margin is held with propagated clocks after it.
-     - placed timing with gate latency (runs/); post-tree timing of the loop
+     - placed timing with gate latency (runs/place-2.rst to place-4.rst); post-tree timing of the loop (not yet run)
    * - R8
      - An early SRAM clock plus leaf spread uses 0.7 ns of the 0.6 ns skew budget.
      - serious
      - SRAM clock pins are balanced with the leaves. Input hold is fixed with delay cells in the pin channels.
-     - project skew script; hold at both corners
+     - project skew script and hold at both corners, once the tree is built (not yet run)
    * - R9
      - A core reset in mid-fill leaves the memory controller's queue running, and its remaining beats are stored as another line.
      - serious
@@ -69,17 +69,17 @@ Plan review
      - Scan shift through a reset synchronizer resets its domain.
      - serious
      - ``ore_reset_sync`` passes its pin through while scan_mode is high.
-     - scan shift simulation through every chain
+     - scan shift simulation through every chain, once the chains are stitched (not yet run)
    * - R12
      - The ECO's new flops find no clock leaf with room under the fanout limit of 8.
      - serious for the ECO
      - Clock leaves in the register and strip-manager areas drive at most six sinks.
-     - floorplan and scan target script; the ECO run's fanout check
+     - floorplan and scan target script (density in the ECO area now, clock-leaf sink caps once the tree is built); the ECO run's fanout check
    * - R13
      - The SRAM clock-to-output was quoted as 5.50 ns, and the slow Liberty gives 5.57 ns.
      - minor
      - Corrected.
-     - placed and routed timing of the capture flops
+     - placed timing of the capture flops (runs/place-4.rst); routed timing (not yet run)
 
 Second reading
 --------------

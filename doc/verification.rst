@@ -120,3 +120,17 @@ Limits
 * A stall can only begin in phase 0 of a slot, because ``hold`` is raised there and ``fifo_full_q`` rises only with a push in phase II-1. The backpressure run therefore varies the phase at which the compressor stops, and no stall falls between the two reads of a cell.
 * Pixel values are checked only by the model comparison. The independent checks cover counts, framing, BACKGROUND, registers and stream rules.
 * The eviction guard is not exercised. STRIP_CTRL is checked to read zero, as in the base revision.
+* Coverage is not yet part of CI. It joins at RTL freeze.
+
+Mutants
+-------
+
+The mutants check of ``make ci`` (commit 06b7d8a) passed, with three survivors. Each is listed here until a test catches it.
+
+======  ==========================================================  ==============================================================
+number  mutant                                                      why no run catches it
+======  ==========================================================  ==============================================================
+1       ``!req_hk`` stuck at 1 in ``u_regs.capture``                The bus is captured again during a transfer. This shows only if reg_addr, reg_we or reg_wdata change while reg_req is high, which the interface forbids, so no run drives it.
+7       ``stall`` stuck at 0 in the normalizer's ``slot_end``       Both terms of ``stall`` rise only in phase 0, so ``stall`` is never high in phase II-1, where ``slot_end`` is decoded. No reachable state tells the two apart.
+107     ``phase == ROUND_PHASE`` inverted in the sample divider      Not yet understood. The rounding register is loaded in every other phase instead, and the runs see the same value at the slot end. A directed test of the rounding step at the edges of a sixteenth is the next step.
+======  ==========================================================  ==============================================================
