@@ -85,7 +85,7 @@ requests that meet                            outcome
 fill beat and bank read on one strip bank     The read is made and the beat waits in the fill buffer. When the buffer fills, fill_tready falls for a cycle or more. Reads occupy a bank for at most two cycles a slot and never during a stall.
 DEM beat and cell issue on the DEM bank       The cell's read is made and the beat waits, as for the fill.
 DEM beat for a quad the walk still needs      The beat waits until the walk has left that quad row of the previous tile.
-two line requests for one ring slot           Line n + 32 is requested only after line n has fallen below the oldest line held. The fill delivers lines in request order, so line n, if still in flight, is stored first and line n + 32 then overwrites it.
+two line requests for one ring slot           Line n + 32 is requested only after line n has fallen below the oldest line held, and with at most 32 lines outstanding only a discarded line n can still be in flight then. The fill delivers lines in request order, so that line is dropped before line n + 32 arrives.
 line request taken after a restart            The line arrives and is dropped. It is counted as outstanding until its last beat.
 register write and the engine reading it      The engine reads set-up registers only while busy, and writes while busy are ignored, so a grid never sees a change.
 START while busy                              Ignored.

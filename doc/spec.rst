@@ -282,7 +282,7 @@ Findings
 * A line whose last beat is taken in the start cycle must not be counted both as completed and as still in flight. Counted from the values at the start of the cycle, ``discard`` ends one too high and the first line of the new grid is dropped. Grid start and end now counts the lines in flight after that line. The RTL and the reference model take the beat and count it so, while the pipeline model takes no beat in a start cycle, which gives the same ring state one cycle later.
 * ``base`` must move during a stall. The compare in phase 0 moves it in every cycle of a hold, as Slots, stall and hold and the residency compare state. With ``base`` frozen during a stall, a window one ring ahead of a full ring is never requested and the hold never ends.
 * The restart cycle must take no fill beat, because a restart rewrites ``discard`` and fill_next from the values at the start of its cycle. The rule in Fill is needed.
-* The table of shared resources in the interface specification describes line n, still in flight, being stored before line n + 32 overwrites it. With the outstanding limit at one ring, line n + 32 can only be requested once line n has been stored or discarded, so only a discarded line n can still be in flight and it is dropped. The outcome stated there is right but never arises for a live line.
+* The table of shared resources in the interface specification described line n, still in flight, being stored before line n + 32 overwrites it. With the outstanding limit at one ring, line n + 32 can only be requested once line n has been stored or discarded, so only a discarded line n can still be in flight and it is dropped. The interface specification now states it so.
 * In the phase schedule of this specification ``hold`` is raised only in phase 0, where no read is scheduled, so the stall term in the read enables matters for output stalls in phases 1 and 2. There it keeps A_DOUT from being overwritten before its capture.
 
 What the models leave out

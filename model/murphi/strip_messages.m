@@ -66,7 +66,7 @@ var
   hi: line_t;
   hold_age: 0..HOLD_BOUND;
 
--- HELPERS
+-- FUNCTIONS
 function bank_of(n: next_t): bank_t;
 begin
   return n % BANKS;

@@ -102,7 +102,7 @@ var
 
   hold_age: 0..HOLD_BOUND;
 
--- HELPERS
+-- FUNCTIONS
 function bank_of(n: next_t): bank_t;
 begin
   return n % BANKS;
