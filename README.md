@@ -17,6 +17,7 @@ Figures come from commit 06b7d8a: the bench and mutants from `make ci` on a clea
 | cycles per cell | 40 at most | 40.00 in one tile and 40.00 across tile changes | bench, workload |
 | throughput | 3.5 Mcells/s at least | 1000 / (7.1428 x 40) = 3.50 Mcells/s | bench, workload |
 | reference model | matched cycle for cycle | all ten runs match in every cycle | bench |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (three survivors listed) | mutants |
 | cells | about 32,000 (estimate) | 40,118 logic cells at LANES = 2, the nearest of 2, 3 and 4 | cell-count |
 | utilization | 52% at the start | 52.07% at floorplan, 54% placed | place-4 |
 | outline | 3:2, long side east-west | core 2,007.36 x 1,338.12 um (1.5001), die 2,038.08 x 1,368.36 um | place-4 |
