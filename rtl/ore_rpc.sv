@@ -40,6 +40,7 @@ module ore_rpc #(
 );
 
   localparam int PRODUCTS   = 80;
+  localparam int II         = (PRODUCTS + LANES - 1) / LANES;
   localparam int TERM_PORTS = (4 % LANES == 0) ? 1 : LANES;  // lanes read one shared term unless LANES is 3
   localparam bit SUM_STAGE  = (4 % LANES != 0);              // several lanes feed each polynomial
   localparam int LOAD_PHASE = SUM_STAGE ? 3 : 2;
@@ -103,22 +104,41 @@ module ore_rpc #(
     .term_word     (term_word)
   );
 
+  // S2 READ INDICES
+  // The coefficient step and the term indices are loaded from the next phase,
+  // so the read muxes select straight from flops and not from the phase counter.
+  logic [5:0] next_phase;
+
+  assign next_phase = (phase == 6'(II - 1)) ? 6'd0 : phase + 6'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      coef_step <= 6'd0;
+    else if (!stall)
+      coef_step <= next_phase;
+  end
+
   // S2 TERM READS
   // Product i uses term i / 4.
   for (genvar port = 0; port < TERM_PORTS; port++) begin : g_term_port
-    logic [6:0] product_index;
+    logic [6:0] next_index;
+    logic       term_used;
+    logic [4:0] term_index;
 
-    assign product_index = 7'(phase) * 7'(LANES) + 7'(port);
+    assign next_index = 7'(next_phase) * 7'(LANES) + 7'(port);
 
-    always_comb begin
-      if (product_index < 7'(PRODUCTS))
-        term_read[port] = term_word[product_index[6:2]];
-      else
-        term_read[port] = '0;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        term_used  <= 1'b1;
+        term_index <= 5'(port / 4);
+      end else if (!stall) begin
+        term_used  <= next_index < 7'(PRODUCTS);
+        term_index <= next_index[6:2];
+      end
     end
-  end
 
-  assign coef_step = phase;
+    assign term_read[port] = term_used ? term_word[term_index] : '0;
+  end
 
   // S2 LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

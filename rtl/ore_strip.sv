@@ -343,8 +343,10 @@ module ore_strip #(
   logic [15:0] fill_next_kept;
   logic [16:0] fill_top_kept;
   logic [15:0] fill_next_held;
+  logic [15:0] fill_next_plus;
   logic [15:0] fill_next_stepped;
   logic [16:0] fill_top_held;
+  logic [16:0] fill_top_plus;
   logic [16:0] fill_top_stepped;
   logic [5:0]  discard_held;
   logic [5:0]  discard_after_drop;
@@ -371,8 +373,10 @@ module ore_strip #(
   assign fill_top_kept     = start ? req_top : fill_top;
   assign fill_next_held    = restart ? lo : fill_next_kept;
   assign fill_top_held     = restart ? lo_top : fill_top_kept;
-  assign fill_next_stepped = start ? req_next : fill_next + 16'd1;
-  assign fill_top_stepped  = start ? req_top : fill_top + 17'd1;
+  assign fill_next_plus    = fill_next + 16'd1;
+  assign fill_top_plus     = fill_top + 17'd1;
+  assign fill_next_stepped = start ? req_next : fill_next_plus;
+  assign fill_top_stepped  = start ? req_top : fill_top_plus;
 
   // A line that ends in the start cycle is stored, so it leaves the in-flight count.
   assign discard_held        = (restart | start) ? discard + inflight : discard;
@@ -435,6 +439,9 @@ module ore_strip #(
   // without restart leaves lo >= base and after a restart only the last-line
   // term can hit. cfg_last_line cannot change while a cell is in S4, since
   // set-up writes are refused while the engine is busy.
+  // A start clears the hit, so the fill compares take the ring registers
+  // before the start select. start comes late through busy and the register
+  // decode, and this keeps it to the last gates.
   logic        phase_first_new;
   logic        cell_valid_new;
   logic        cell_outside_new;
@@ -451,8 +458,8 @@ module ore_strip #(
   assign cell_outside_new   = phase_last ? s3_load_outside : s3_outside;
   assign line_new           = phase_last ? s3_load_line : s3_line;
   assign lo_ge_base_new     = compare | (base == 16'd0) | (line_new > base);
-  assign hi_lt_fill_kept    = (~fill_top_kept[16] & (line_new < fill_top_kept[15:0])) | (cfg_last_line < fill_next_kept);
-  assign hi_lt_fill_stepped = (~fill_top_stepped[16] & (line_new < fill_top_stepped[15:0])) | (cfg_last_line < fill_next_stepped);
+  assign hi_lt_fill_kept    = (~fill_top[16] & (line_new < fill_top[15:0])) | (cfg_last_line < fill_next);
+  assign hi_lt_fill_stepped = (~fill_top_plus[16] & (line_new < fill_top_plus[15:0])) | (cfg_last_line < fill_next_plus);
   assign hit_kept           = anchored & ~start & lo_ge_base_new & (line_store_due ? hi_lt_fill_stepped : hi_lt_fill_kept);
   assign hit_new            = restart ? (cfg_last_line < lo) : hit_kept;
 
