@@ -111,9 +111,9 @@ Lane i (0 <= i < LANES) takes products i, i + LANES, i + 2 LANES and so on, one 
 Dividers
 --------
 
-Each divider takes N = S_num >>> 12 and Q = S_den >>> 12 (signed 36 bits) of its polynomial pair. The cell is outside the image if Q = 0 or |N| >= 4|Q|. Otherwise
+Each divider takes N = S_num >>> 12 and Q = S_den >>> 12 (signed 36 bits) of its polynomial pair. The cell is outside the image if Q = 0 or abs(N) >= 4abs(Q). Otherwise
 
-    qm = floor(|N| * 2^20 / |Q|), 22 bits, found two bits a step in 11 radix-4 steps,
+    qm = floor(abs(N) * 2^20 / abs(Q)), 22 bits, found two bits a step in 11 radix-4 steps,
 
 and the quotient q = qm with the sign of N * Q, in Q2.20. Scale and offset then give the position in sixteenths of a pixel:
 

@@ -12,14 +12,14 @@ clk_core runs at the period given by ``+period_ns`` (7.1428 ns by default). clk_
 
 Four models surround the design. The three stream models share rst_core_n with the engine, as the integration notes require.
 
-====================  =====================================================================================
-model                 behaviour
-====================  =====================================================================================
-``ore_tb_memory``     takes line requests in order and returns 64 beats a line after a set latency. Request ready and beat gaps follow a seeded xorshift generator. Pixel k of line n of image i is a 12-bit hash of (i, n, k), and the upper four bits of each lane carry random values. It can misplace fill_tlast on one line.
-``ore_tb_dem_cache``  sends the tiles of a grid once each, in raster order, 256 quads a tile with dem_tlast on the last. Post heights come from one of seven terrain functions. Beat gaps and a pause before each tile are set per run, and it can misplace dem_tlast on one tile.
-``ore_tb_compressor`` takes pixels always, at a random rate, or with a stop after each pixel that begins 0 to 40 cycles after the transfer and lasts 3, 45, 130 or 170 cycles, so stops begin at every phase of the interval and meet every FIFO depth.
-register driver       tasks in the testbench that make four-phase transfers on clk_hk. Inputs change at the falling edge of clk_hk and reg_req is held until reg_ack is seen, as software would.
-====================  =====================================================================================
+=====================  =====================================================================================
+model                  behaviour
+=====================  =====================================================================================
+``ore_tb_memory``      takes line requests in order and returns 64 beats a line after a set latency. Request ready and beat gaps follow a seeded xorshift generator. Pixel k of line n of image i is a 12-bit hash of (i, n, k), and the upper four bits of each lane carry random values. It can misplace fill_tlast on one line.
+``ore_tb_dem_cache``   sends the tiles of a grid once each, in raster order, 256 quads a tile with dem_tlast on the last. Post heights come from one of seven terrain functions. Beat gaps and a pause before each tile are set per run, and it can misplace dem_tlast on one tile.
+``ore_tb_compressor``  takes pixels always, at a random rate, or with a stop after each pixel that begins 0 to 40 cycles after the transfer and lasts 3, 45, 130 or 170 cycles, so stops begin at every phase of the interval and meet every FIFO depth.
+register driver        tasks in the testbench that make four-phase transfers on clk_hk. Inputs change at the falling edge of clk_hk and reg_req is held until reg_ack is seen, as software would.
+=====================  =====================================================================================
 
 Checks
 ------
@@ -78,7 +78,7 @@ Each run is selected with ``+test=NAME``. All runs together take about 15 s of V
      - restart on lo > req_next, discard, base following a held window
      - S1
    * - edges
-     - A six-line image with windows on lines 0 to 5 against samples 0, 1, 254 and 255, and cells outside on all four sides. A third grid has a line denominator of 96, so |N| >= 4 |Q| in its first and last rows, and a negative sample denominator.
+     - A six-line image with windows on lines 0 to 5 against samples 0, 1, 254 and 255, and cells outside on all four sides. A third grid has a line denominator of 96, so abs(N) >= 4 abs(Q) in its first and last rows, and a negative sample denominator.
      - clamping of lines and samples, outside cells, BACKGROUND, divider limits
      - R3
    * - backpressure
@@ -125,12 +125,13 @@ Limits
 Mutants
 -------
 
-The mutants check of ``make ci`` (commit 06b7d8a) passed: 28 of 30 caught over all modules and 19 of 20 in control logic, with three survivors. Each is listed here until a test catches it.
+The mutants check of ``make ci`` on commit 6d51008 passed: 28 of 30 caught over all modules and 18 of 20 in control logic. On commit 06b7d8a it caught 28 of 30 and 19 of 20. The survivors of both runs are listed here until a test catches them (the draw numbers them anew when the RTL moves).
 
 ======  ==========================================================  ==============================================================
 number  mutant                                                      why no run catches it
 ======  ==========================================================  ==============================================================
 1       ``!req_hk`` stuck at 1 in ``u_regs.capture``                The bus is captured again during a transfer. This shows only if reg_addr, reg_we or reg_wdata change while reg_req is high, which the interface forbids, so no run drives it.
 7       ``stall`` stuck at 0 in the normalizer's ``slot_end``       Both terms of ``stall`` rise only in phase 0, so ``stall`` is never high in phase II-1, where ``slot_end`` is decoded. No reachable state tells the two apart.
-107     ``phase == ROUND_PHASE`` inverted in the sample divider      Not yet understood. The rounding register is loaded in every other phase instead, and the runs see the same value at the slot end. A directed test of the rounding step at the edges of a sixteenth is the next step.
+106     ``phase == ROUND_PHASE`` inverted in the sample divider      Not yet understood (107 in the run on 06b7d8a). The rounding register is loaded in every other phase instead, and the runs see the same value at the slot end. A directed test of the rounding step at the edges of a sixteenth is the next step.
+111     ``tile_x_q[0]`` stuck at 0 in the tile-column increment     The widest grid of the runs is two tiles, so the column count never steps from 1 to 2. A grid of three or more tiles across catches it and is the next test to add.
 ======  ==========================================================  ==============================================================

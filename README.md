@@ -8,18 +8,18 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures come from commit 06b7d8a: the bench and mutants from `make ci` on a clean checkout, placement from the same run (runs/place-4.rst), and the cell count from `make cell-count` (runs/cell-count.rst). Timing is at the slow corner (1.08 V, 125 C) with placement parasitics and ideal clocks.
+Figures come from `make ci` on a clean checkout of commit 6d51008 (bench, mutants and placement, runs/place-5.rst), except the cell count, which is from `make cell-count` on commit 06b7d8a, whose synthesis differs only in two read indices (runs/cell-count.rst). Timing is at the slow corner (1.08 V, 125 C) with placement parasitics and ideal clocks.
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| clk_core period | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | WNS -0.484 ns, TNS -9.52 ns after detailed placement (goal before the tree: -0.36 ns) | place-4 |
-| residency loop | single cycle, 0.5 ns of slack to every SRAM and clock-gate enable | single cycle (registered `hold`); +0.364 ns at the strip banks' A_MEN, +2.10 ns on the `stall` branch itself | place-4, place-3 |
+| clk_core period | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | WNS -0.559 ns, TNS -11.97 ns after detailed placement (goal before the tree: -0.36 ns) | place-5 |
+| residency loop | single cycle, 0.5 ns of slack to every SRAM and clock-gate enable | single cycle (registered `hold`); +0.478 ns at the strip banks' A_MEN, +2.10 ns on the `stall` branch itself | place-5, place-3 |
 | cycles per cell | 40 at most | 40.00 in one tile and 40.00 across tile changes | bench, workload |
 | throughput | 3.5 Mcells/s at least | 1000 / (7.1428 x 40) = 3.50 Mcells/s | bench, workload |
 | reference model | matched cycle for cycle | all ten runs match in every cycle | bench |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (three survivors listed) | mutants |
 | cells | about 32,000 (estimate) | 40,118 logic cells at LANES = 2, the nearest of 2, 3 and 4 | cell-count |
-| utilization | 52% at the start | 52.07% at floorplan, 54% placed | place-4 |
+| utilization | 52% at the start | 52.07% at floorplan, 54% placed | place-4, place-5 |
 | outline | 3:2, long side east-west | core 2,007.36 x 1,338.12 um (1.5001), die 2,038.08 x 1,368.36 um | place-4 |
 | signal layers | Metal1 to Metal5, TopMetal2 empty | held by the flow and the floorplan check | place-4 |
 | static IR drop | 3% per rail | 0.42% VDD, 0.33% VSS (estimate at placement, not sign-off) | spec, Power grid |
@@ -38,7 +38,7 @@ Closed:
 - Floorplan, power grid, pins and placement, with the floorplan target check and the four-state reset check in CI.
 
 Open (each figure stands in signoff/pending):
-- Placed WNS of -0.484 ns against the -0.36 ns goal before the tree, and +0.364 ns at the strip banks' A_MEN against 0.5 ns.
+- Placed WNS of -0.559 ns against the -0.36 ns goal before the tree, set by the lreq_ready port, which is not registered near its pin as the plan asks; and +0.478 ns at the strip banks' A_MEN against 0.5 ns.
 - Three surviving mutants, listed in doc/verification.rst.
 - Scan stitching, the clock tree, timing repair, routing, GDS and the whole sign-off run, with the project's scan shift, skew and insertion scripts. The SDC is timed in both modes only in the early run so far.
 - Coverage in CI and RTL freeze.
