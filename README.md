@@ -17,7 +17,7 @@ Figures come from `make ci` on a clean checkout of commit 6d51008 (bench, mutant
 | cycles per cell | 40 at most | 40.00 in one tile and 40.00 across tile changes | bench, workload |
 | throughput | 3.5 Mcells/s at least | 1000 / (7.1428 x 40) = 3.50 Mcells/s | bench, workload |
 | reference model | matched cycle for cycle | all ten runs match in every cycle | bench |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (three survivors listed) | mutants |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (survivors listed) | mutants |
 | cells | about 32,000 (estimate) | 40,118 logic cells at LANES = 2, the nearest of 2, 3 and 4 | cell-count |
 | utilization | 52% at the start | 52.07% at floorplan, 54% placed | place-4, place-5 |
 | outline | 3:2, long side east-west | core 2,007.36 x 1,338.12 um (1.5001), die 2,038.08 x 1,368.36 um | place-4 |
@@ -39,7 +39,8 @@ Closed:
 
 Open (each figure stands in signoff/pending):
 - Placed WNS of -0.559 ns against the -0.36 ns goal before the tree, set by the lreq_ready port, which is not registered near its pin as the plan asks; and +0.478 ns at the strip banks' A_MEN against 0.5 ns.
-- Three surviving mutants, listed in doc/verification.rst.
+- Four surviving mutants on commit 6d51008, listed in doc/verification.rst.
+- The locked planned size of 64,000 cells is twice the requirements' estimate of about 32,000, and stands as a possible misstatement of the limits.
 - Scan stitching, the clock tree, timing repair, routing, GDS and the whole sign-off run, with the project's scan shift, skew and insertion scripts. The SDC is timed in both modes only in the early run so far.
 - Coverage in CI and RTL freeze.
 
