@@ -42,6 +42,8 @@ scan_out           out    8       \-        S       scan chain outputs
 
 The streams follow AXI4-Stream rules: a transfer happens in a cycle in which valid and ready are both high, and a source keeps valid and its data until the transfer. lreq follows the same rules. The engine never withdraws lreq_valid.
 
+Line requests leave through a two-entry buffer whose head drives lreq_valid and lreq_data. lreq_ready reaches only the registers of that buffer, and the engine decides each new request from its own registers. With lreq_ready held high a request can be taken in every cycle, and while lreq_ready is low the engine can hold one more request behind the one shown.
+
 Port budgets in the functional mode (input and output delay against the mean clock arrival at the registers): north 3.9 ns, west 2.9 ns, east 3.2 ns, register port 8 ns of its 20 ns period. In scan shift both clocks run at 25 MHz.
 
 Register handshake
@@ -86,7 +88,7 @@ fill beat and bank read on one strip bank     The read is made and the beat wait
 DEM beat and cell issue on the DEM bank       The cell's read is made and the beat waits, as for the fill.
 DEM beat for a quad the walk still needs      The beat waits until the walk has left that quad row of the previous tile.
 two line requests for one ring slot           Line n + 32 is requested only after line n has fallen below the oldest line held, and with at most 32 lines outstanding only a discarded line n can still be in flight then. The fill delivers lines in request order, so that line is dropped before line n + 32 arrives.
-line request taken after a restart            The line arrives and is dropped. It is counted as outstanding until its last beat.
+line request taken after a restart            Requests still in the request buffer at a restart or a start, up to two, stay on the port until taken. Their lines arrive and are dropped, and each is counted as outstanding until its last beat.
 register write and the engine reading it      The engine reads set-up registers only while busy, and writes while busy are ignored, so a grid never sees a change.
 START while busy                              Ignored.
 register access during rst_core_n             Not acknowledged until the core reset has ended. The access is then made on the reset register file.

@@ -140,7 +140,7 @@ base          oldest line held; lines below it may be overwritten
 fill_next     next line that the fill will store
 req_next      next line to request
 anchored      the ring has been placed on a window since the start
-outstanding   lines requested and not yet fully received, discards included
+outstanding   lines loaded into the request buffer and not yet fully received, discards included
 discard       lines still to arrive that belong to an earlier placement
 beat          beat count inside the line being received, 0 to 63
 ============  ==============================================================
@@ -166,7 +166,11 @@ The eviction guard of the later revision changes only the last rule: base become
 Line requests
 ~~~~~~~~~~~~~
 
-lreq_valid and lreq_data are registers, and lreq_data keeps the last line requested while lreq_valid is low (zero after reset). When the register is empty or its request is taken in the current cycle (lreq_valid and lreq_ready), a new request for req_next is loaded if a grid is running, the ring is anchored, no restart happens in this cycle, req_next < base + 32, req_next <= LAST_LINE and outstanding < 32. Loading increments req_next and outstanding. A request loaded before a restart stays on the port until it is taken, and its line is discarded when it arrives.
+Requests leave through a two-entry buffer. lreq_valid and lreq_data are the registers of its head entry, and lreq_data keeps the last line shown while lreq_valid is low (zero after reset). A request is taken at an edge where lreq_valid and lreq_ready are both high, and the second entry then moves to the head.
+
+A new request for req_next is loaded when the buffer holds at most one request at the start of the cycle, a grid is running, the ring is anchored, no restart happens in this cycle, req_next < base + 32, req_next <= LAST_LINE and outstanding < 32. lreq_ready takes no part in this decision. Loading increments req_next and outstanding. The new request goes to the head if the head is empty or taken at the same edge, and behind it otherwise. With lreq_ready held high, one request can therefore be taken in every cycle.
+
+Requests loaded before a restart or a start stay in the buffer until they are taken, and their lines are discarded when they arrive. They are part of req_next - fill_next, which the restart and the start add to ``discard``.
 
 Fill
 ~~~~
@@ -232,6 +236,7 @@ last image line           LAST_LINE         9                7
 interval II               20 to 40          none             4
 read phases               1 and 2           one message      1 and 2
 fill input buffer         2                 none             2
+line request buffer       2                 2                2
 eviction guard            0 (base)          0                0
 ========================  ================  ===============  ===============
 
@@ -240,12 +245,12 @@ At the model's scale a window needs both banks, so every hit reads every bank, a
 Message model
 ~~~~~~~~~~~~~
 
-The messages are the window compare (a new cell's window, then the repeated compare of a held cell), the line request (loaded into the request register and taken by the memory controller), the fill beat, the last beat of a line, the window read after a hit, grid start and grid end. The memory controller is a queue of accepted requests that returns lines in request order after any delay. A beat waits at the port while its bank is read. A message that the state does not expect stops the check: a beat with no line outstanding, a beat out of step with ``beat``, a last beat at the wrong count, a dropped beat of the current placement, or a stored beat of an earlier placement or of the previous grid.
+The messages are the window compare (a new cell's window, then the repeated compare of a held cell), the line request (loaded into the request buffer and taken by the memory controller), the fill beat, the last beat of a line, the window read after a hit, grid start and grid end. The memory controller is a queue of accepted requests that returns lines in request order after any delay. A beat waits at the port while its bank is read. A message that the state does not expect stops the check: a beat with no line outstanding, a beat out of step with ``beat``, a last beat at the wrong count, a dropped beat of the current placement, or a stored beat of an earlier placement or of the previous grid.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-Each rule is one cycle. Its inputs are ``fifo_full_q`` for the next cycle, lreq_ready, whether the memory controller drives fill_tvalid, a register write (START or the end of the grid) and, at a slot boundary, the cell that enters S4 (a bubble, or a line with a one-word or straddling column pattern). The tables are the ring state registers, the window registers of S4 (lo, hi, w0, w1), the request register, the two-entry fill buffer with its registered fill_tready, the bank-busy rule, the ring words and each bank's A_DOUT. ``stall`` is ``hold`` OR ``fifo_full_q`` and nothing else. While it is high, ``phase``, the stage and the capture flops hold, and no bank is read. The fill side, the request side and the compare keep running. A_DOUT changes only on a read, so a fill write and a cycle without a read leave it unchanged. Every decision uses the register values from the start of the cycle.
+Each rule is one cycle. Its inputs are ``fifo_full_q`` for the next cycle, lreq_ready, whether the memory controller drives fill_tvalid, a register write (START or the end of the grid) and, at a slot boundary, the cell that enters S4 (a bubble, or a line with a one-word or straddling column pattern). The tables are the ring state registers, the window registers of S4 (lo, hi, w0, w1), the two-entry request buffer, the two-entry fill buffer with its registered fill_tready, the bank-busy rule, the ring words and each bank's A_DOUT. ``stall`` is ``hold`` OR ``fifo_full_q`` and nothing else. While it is high, ``phase``, the stage and the capture flops hold, and no bank is read. The fill side, the request side and the compare keep running. A_DOUT changes only on a read, so a fill write and a cycle without a read leave it unchanged. Every decision uses the register values from the start of the cycle.
 
 Properties
 ~~~~~~~~~~
@@ -255,11 +260,11 @@ property                 how it is checked
 =======================  =================================================================================
 slot ownership           A fill write never lands in the slot of a resident line, and resident lines never span more than one ring. One line and the line a ring later are never both in flight for the current placement.
 data                     Every word of every resident line holds that line of the current grid (a line tag per word, kept only where it is meaningful). A window read returns its own lines, and in the pipeline model each capture takes the word of its own line and column. A word read is never replaced before its capture.
-order                    Lines of the current placement are in flight and stored in request order, after every line of an earlier placement. ``discard`` equals the number of lines in flight that belong to an earlier placement. ``outstanding`` equals the lines on the request port, at the memory controller and in the fill buffer.
-deadlock                 No stuck or stuttering state (rumur's deadlock check). A hold ends within 27 messages in the message model and within 9 cycles in which the memory controller is ready on both ports in the pipeline model, so a memory controller that is ready infinitely often always ends a hold. From every state a state without a hold can be reached (rumur liveness).
+order                    Lines of the current placement are in flight and stored in request order, after every line of an earlier placement. ``discard`` equals the number of lines in flight that belong to an earlier placement. ``outstanding`` equals the lines in the request buffer, at the memory controller and in the fill buffer.
+deadlock                 No stuck or stuttering state (rumur's deadlock check). A hold ends within 28 messages in the message model and within 9 cycles in which the memory controller is ready on both ports in the pipeline model, so a memory controller that is ready infinitely often always ends a hold. From every state a state without a hold can be reached (rumur liveness).
 =======================  =================================================================================
 
-Cover points show that each case named below is reached: a restart above the oldest line with lines in flight, a restart past every requested line with the ring full, a jump of a ring length onto a full ring during a hold, a grid start with lines in flight and with beats in the fill buffer, a fill beat stored into a bank of the held window, an output stall at the compare and between the two reads of a straddling window, a fill beat waiting for a read, and a restart with beats in the fill buffer.
+Cover points show that each case named below is reached: a restart above the oldest line with lines in flight, a restart past every requested line with the ring full, a jump of a ring length onto a full ring during a hold, a grid start with lines in flight and with beats in the fill buffer, a fill beat stored into a bank of the held window, an output stall at the compare and between the two reads of a straddling window, a fill beat waiting for a read, a restart with beats in the fill buffer, and a restart and a grid start with both request entries waiting.
 
 Results
 ~~~~~~~
@@ -269,11 +274,11 @@ Run by model/murphi/run.sh with rumur 2025.02.02 (Debian package), ``cc -std=c11
 ===============  ==========  ============  ==========  =========
 model            states      rules fired   time        verdict
 ===============  ==========  ============  ==========  =========
-messages         27,260      77,132        2 s         no error
-pipeline         125,154     1,209,360     40 s        no error
+messages         40,378      122,917       3 s         no error
+pipeline         139,886     1,310,576     44 s        no error
 ===============  ==========  ============  ==========  =========
 
-The pipeline model spends about 10 s on the states and 30 s on the liveness property. The whole script, with generation and compilation, takes about 53 s. With the eviction guard set to 1 and to 2 both models also pass (27,612 and 26,448 states for the message model, 130,902 and 127,992 for the pipeline model). A guard of 3 deadlocks at this scale, because the guard and the window together must fit in the ring (GUARD + 4 <= 32 at full size, GUARD + 2 <= 4 in the model).
+The pipeline model spends about 11 s on the states and 33 s on the liveness property. The whole script, with generation and compilation, takes about 56 s. With the eviction guard set to 1 and to 2 both models also pass (40,827 and 39,184 states for the message model, 145,442 and 141,692 for the pipeline model). A guard of 3 deadlocks at this scale, because the guard and the window together must fit in the ring (GUARD + 4 <= 32 at full size, GUARD + 2 <= 4 in the model).
 
 Findings
 ~~~~~~~~
@@ -284,11 +289,12 @@ Findings
 * The restart cycle must take no fill beat, because a restart rewrites ``discard`` and fill_next from the values at the start of its cycle. The rule in Fill is needed.
 * The table of shared resources in the interface specification described line n, still in flight, being stored before line n + 32 overwrites it. With the outstanding limit at one ring, line n + 32 can only be requested once line n has been stored or discarded, so only a discarded line n can still be in flight and it is dropped. The interface specification now states it so.
 * In the phase schedule of this specification ``hold`` is raised only in phase 0, where no read is scheduled, so the stall term in the read enables matters for output stalls in phases 1 and 2. There it keeps A_DOUT from being overwritten before its capture.
+* With the two-entry request buffer the message bound of a hold rose from 27 to 28. A restart can now find two requests waiting on the port instead of one, and each needs its own request message before its line can arrive and be dropped.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Pixel values are replaced by line tags, and only the word index within a line is kept. Sample clamping, the pair select, the window extraction and the resampler are left out. A cell outside the image behaves as a bubble and is modelled as one. ``fifo_full_q`` is a free input in every cycle, which allows more stalls than the design can cause. In the design both terms of ``stall`` rise only in phase 0, so the stalls in phases 1 and 2 that the model explores are a superset. The memory controller is well behaved, so the framing bits of STATUS are not reached, and a framing mismatch is treated as a model error. Resets, the register port, the DEM side and a change of LAST_LINE between grids are not modelled. The registered form of ``hold`` is not modelled separately, since it reads the same values one cycle earlier.
+Pixel values are replaced by line tags, and only the word index within a line is kept. Sample clamping, the pair select, the window extraction and the resampler are left out. A cell outside the image behaves as a bubble and is modelled as one. ``fifo_full_q`` is a free input in every cycle, which allows more stalls than the design can cause. In the design both terms of ``stall`` rise only in phase 0, so the stalls in phases 1 and 2 that the model explores are a superset. The memory controller is well behaved, so the framing bits of STATUS are not reached, and a framing mismatch is treated as a model error. Resets, the register port, the DEM side and a change of LAST_LINE between grids are not modelled. The registered forms of ``hold`` and of the restart decision are not modelled separately, since they read the same values one cycle earlier.
 
 Decisions
 ~~~~~~~~~
@@ -296,7 +302,7 @@ Decisions
 * The scale was chosen so that each run stays well under the limit while a line, the line a ring later and a discarded line can all meet on one slot. LAST_LINE leaves room for a jump of more than a ring past a full ring.
 * A start takes no fill beat in its cycle. The design takes one and counts it as Grid start and end says; both keep ``discard`` equal to the lines of earlier placements.
 * Two bookkeeping bits travel with each line in flight and are never seen by the design. One marks a line of an earlier placement and the other a line of an earlier grid. They turn "discarded exactly when it should be" and "never taken as the new image's" into plain checks.
-* Fairness is expressed as a bound on a hold. The message model counts every message during a hold. The pipeline model counts the cycles in which the memory controller is ready on both ports. The bounds are the smallest that pass (26 and 8 fail).
+* Fairness is expressed as a bound on a hold. The message model counts every message during a hold. The pipeline model counts the cycles in which the memory controller is ready on both ports. The bounds are the smallest that pass (27 and 8 fail).
 * Ring words, request and queue entries, window registers and A_DOUT are undefined whenever nothing can read them, so the checks see only meaningful state.
 
 Seen to fail
@@ -319,7 +325,10 @@ held stage keeps reading its banks                messages    deadlock
 read enables not qualified by ``stall``           pipeline    word read replaced before its capture
 ``beat`` cleared by a restart                     pipeline    fill beat counted out of step
 eviction guard of 3 at model scale                both        deadlock, hold outlasts its cycle bound
+request buffer emptied by a restart               both        ``outstanding`` no longer equals the lines in flight
 ================================================  ==========  ===================================================================
+
+The rows above the last were run on the models with a one-entry request register, before the request buffer. The last row was run on the present models.
 
 With the deadlock check off and one start per grid, the grid start as first written fails next on a line stored under the number of another.
 
@@ -335,6 +344,7 @@ Each counterexample becomes a directed run of the top-level testbench, checked a
 * Output stall between the two reads. Hold pix_tready low so that ``fifo_full_q`` rises in phase 2 of a cell whose window straddles a word boundary. The pixel must match the reference.
 * Restart beside a last beat. Jump the window above ``base`` in the cycle in which a line's last beat is at the head of the fill buffer. The first line of the new placement must be stored and used.
 * Restart in the middle of a line. Restart while ``beat`` is between 1 and 62. The remaining beats must be dropped, and no FILL_FRAMING must be set.
+* Restart with two requests waiting. Hold lreq_ready low long enough for both entries of the request buffer to fill, then jump the window above ``base``. Both requests must stay on the port until taken, their lines must be dropped, and the first request of the new placement must follow them.
 
 Register port
 -------------
@@ -395,4 +405,4 @@ clk_core enters at the south-west corner. The registers' centroid lies about 900
 
 The period is 7.143 ns. With 0.2 ns of setup uncertainty and 5% derates, a register path has about 6.6 ns of logic and wire. The SRAMs' clock-to-output at the slow corner is up to 5.57 ns, 5.85 ns with the derate, so each A_DOUT goes straight into a capture flop and keeps about 0.75 ns of slack. The ports have their whole internal share of the period, because every input is registered near its pin and every output leaves a register.
 
-The residency loop runs from the compare to the A_MEN and A_REN pins of every SRAM (0.375 ns setup) and to the stage clock-gate enables. Placement 2 showed the combinational compare 0.351 ns short at A_MEN, so ``hold`` is a register computed from the next-state values of the ring and window registers, and the loop is only the OR with ``fifo_full_q`` and the buffer tree that distributes ``stall``.
+The residency loop runs from the compare to the A_MEN and A_REN pins of every SRAM (0.375 ns setup) and to the stage clock-gate enables. Placement 2 showed the combinational compare 0.351 ns short at A_MEN, so ``hold`` is a register computed from the next-state values of the ring and window registers, and the loop is only the OR with ``fifo_full_q`` and the buffer tree that distributes ``stall``. The restart decision ends on the same pins through the fill's write enable, so it is a register loaded the same way. lreq_ready reaches only the registers of the request buffer, and no ring counter depends on it.

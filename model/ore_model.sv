@@ -327,6 +327,10 @@ module ore_model #(
   int          discard;
   int          beat;
 
+  // line request buffer, entry 0 on the port
+  logic [15:0] lreq_entry [2];
+  int          lreq_count;
+
   // output FIFO
   logic [12:0] fifo_entry [4];         // {tlast, pixel}
   int          fifo_count;
@@ -451,7 +455,9 @@ module ore_model #(
     fill_remove = fill_count != 0 && !restart && (discard != 0 || !bank_read[fill_next % 8]);
     line_done = fill_remove && beat == 63;
 
-    lreq_load = (!lreq_valid || lreq_ready) && busy && anchored && !restart
+    // lreq_ready takes no part in the load, which needs a free entry at the
+    // start of the cycle.
+    lreq_load = lreq_count < 2 && busy && anchored && !restart
                 && req_next < base + 32 && req_next <= last_line_int && outstanding < 32;
 
     pix_pop = pix_tvalid && pix_tready;
@@ -510,6 +516,7 @@ module ore_model #(
       outstanding <= 0;
       discard <= 0;
       beat <= 0;
+      lreq_count <= 0;
       lreq_valid <= 1'b0;
       lreq_data <= '0;
 
@@ -528,6 +535,7 @@ module ore_model #(
     end else begin : core_cycle
       int          count;
       logic [12:0] queue [4];
+      logic [15:0] requests [2];
       int          next_fill_next;
       int          next_discard;
       int          next_outstanding;
@@ -824,14 +832,26 @@ module ore_model #(
       fill_tready <= count <= 1;
 
       // LINE REQUESTS
+      count = lreq_count;
+      for (int i = 0; i < 2; i++)
+        requests[i] = lreq_entry[i];
+      if (lreq_valid && lreq_ready) begin
+        requests[0] = requests[1];
+        count = count - 1;
+      end
       if (lreq_load) begin
-        lreq_valid <= 1'b1;
-        lreq_data <= 16'(req_next);
+        requests[count] = 16'(req_next);
+        count = count + 1;
         req_next <= (req_next + 1) % 65536;
         next_outstanding = next_outstanding + 1;
-      end else if (lreq_valid && lreq_ready) begin
-        lreq_valid <= 1'b0;
       end
+      for (int i = 0; i < 2; i++)
+        lreq_entry[i] <= requests[i];
+      lreq_count <= count;
+      // lreq_data keeps the last request shown while the buffer is empty.
+      lreq_valid <= count != 0;
+      if (count != 0)
+        lreq_data <= requests[0];
 
       // RING PLACEMENT
       // The compare moves base and restarts in a stalled cycle too. Only then

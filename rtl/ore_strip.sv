@@ -77,8 +77,8 @@ module ore_strip #(
   // RESIDENCY COMPARE
   // The window limits lo = clamp(l-1) and hi = clamp(l+2) are not formed here.
   // lo >= base is tested as l > base (or base = 0), and hi < fill_next as
-  // l < fill_next - 2 (or last line < fill_next). These terms of the current
-  // cycle drive restart and the base update, and hi_lt_fill only the hold check.
+  // l < fill_next - 2 (or last line < fill_next). hold and restart are both
+  // registered, so these terms of the current cycle only feed the checks below.
   logic compare;
   logic lo_ge_base;
   logic hi_lt_fill;
@@ -91,7 +91,7 @@ module ore_strip #(
   logic [15:0] lo;
   logic [16:0] line_ahead;
   logic        jump;
-  logic        restart;
+  logic        restart;          // flop, see REGISTERED RESTART
   logic [15:0] lo_guarded;
   logic [16:0] base_guarded;
   logic        guard_above_base;
@@ -100,7 +100,6 @@ module ore_strip #(
   assign lo         = (s3_line == 16'd0) ? 16'd0 : s3_line - 16'd1;
   assign line_ahead = {1'b0, s3_line} - {1'b0, req_next};
   assign jump       = ~line_ahead[16] & (line_ahead[15:0] > 16'd1);
-  assign restart    = compare & (~anchored | ~lo_ge_base | jump);
 
   // Without a guard lo is never below base when no restart happens, so the
   // max() reduces to lo and its comparator drops out for a guard of zero.
@@ -312,28 +311,54 @@ module ore_strip #(
   end
 
   // LINE REQUESTS
-  logic lreq_room;
-  logic lreq_load;
+  // lreq_valid and lreq_data are the head of a two-entry buffer and the spare
+  // entry sits behind it. lreq_ready only steers these registers, so the load
+  // decision and the ring counters start at registers.
+  logic        lreq_spare_valid;
+  logic [15:0] lreq_spare_data;
+  logic        lreq_room;
+  logic        lreq_load;
+  logic        lreq_head_open;
 
-  assign lreq_room = ({1'b0, req_next} < {1'b0, base} + 17'd32);
-  assign lreq_load = (~lreq_valid | lreq_ready) & busy & anchored & ~restart & lreq_room
-                   & (req_next <= cfg_last_line) & (outstanding < 6'd32);
+  assign lreq_room      = ({1'b0, req_next} < {1'b0, base} + 17'd32);
+  assign lreq_load      = ~lreq_spare_valid & busy & anchored & ~restart & lreq_room
+                        & (req_next <= cfg_last_line) & (outstanding < 6'd32);
+  assign lreq_head_open = ~lreq_valid | lreq_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lreq_valid <= 1'b0;
-      lreq_data  <= 16'd0;
-    end else if (lreq_load) begin
-      lreq_valid <= 1'b1;
-      lreq_data  <= req_next;
-    end else if (lreq_ready) begin
-      lreq_valid <= 1'b0;
+    end else if (lreq_head_open) begin
+      lreq_valid <= lreq_spare_valid | lreq_load;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lreq_data <= 16'd0;
+    end else if (lreq_head_open & lreq_spare_valid) begin
+      lreq_data <= lreq_spare_data;
+    end else if (lreq_head_open & lreq_load) begin
+      lreq_data <= req_next;
+    end
+  end
+
+  // The spare data is loaded with every request, whether or not the head
+  // takes it, so that its enable does not wait for lreq_ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lreq_spare_valid <= 1'b0;
+      lreq_spare_data  <= 16'd0;
+    end else begin
+      lreq_spare_valid <= ~lreq_head_open & (lreq_spare_valid | lreq_load);
+      if (lreq_load) begin
+        lreq_spare_data <= req_next;
+      end
     end
   end
 
   // RING UPDATE
-  // line_end and lreq_load (late through lreq_ready) only pick between values
-  // prepared in parallel.
+  // line_end and lreq_load only pick between values prepared in parallel.
   logic        line_stored;
   logic        line_store_due;    // a line is stored unless a restart happens
   logic        line_dropped;
@@ -446,6 +471,7 @@ module ore_strip #(
   logic        cell_valid_new;
   logic        cell_outside_new;
   logic [15:0] line_new;
+  logic        lo_ge_base_kept;
   logic        lo_ge_base_new;
   logic        hi_lt_fill_kept;
   logic        hi_lt_fill_stepped;
@@ -457,7 +483,8 @@ module ore_strip #(
   assign cell_valid_new     = phase_last ? s3_load_valid : s3_valid;
   assign cell_outside_new   = phase_last ? s3_load_outside : s3_outside;
   assign line_new           = phase_last ? s3_load_line : s3_line;
-  assign lo_ge_base_new     = compare | (base == 16'd0) | (line_new > base);
+  assign lo_ge_base_kept    = (base == 16'd0) | (line_new > base);
+  assign lo_ge_base_new     = compare | lo_ge_base_kept;
   assign hi_lt_fill_kept    = (~fill_top[16] & (line_new < fill_top[15:0])) | (cfg_last_line < fill_next);
   assign hi_lt_fill_stepped = (~fill_top_plus[16] & (line_new < fill_top_plus[15:0])) | (cfg_last_line < fill_next_plus);
   assign hit_kept           = anchored & ~start & lo_ge_base_new & (line_store_due ? hi_lt_fill_stepped : hi_lt_fill_kept);
@@ -473,13 +500,42 @@ module ore_strip #(
 
   assign hold = hold_q;
 
+  // REGISTERED RESTART
+  // restart is loaded the same way, so that the fill's pop and the bank write
+  // enables start at a register. A compare in this cycle can only be followed
+  // by a compare of the same window, and that one restarts only after a start,
+  // because this compare leaves base <= lo and l <= req_next + 1. Without a
+  // compare base keeps its value and req_next steps only on a request load,
+  // which does not depend on lreq_ready.
+  logic [16:0] req_next_plus1;
+  logic [16:0] req_next_plus2;
+  logic        jump_kept;
+  logic        jump_stepped;
+  logic        restart_due;
+
+  assign req_next_plus1 = {1'b0, req_next} + 17'd1;
+  assign req_next_plus2 = {1'b0, req_next} + 17'd2;
+  assign jump_kept      = ({1'b0, line_new} > req_next_plus1);
+  assign jump_stepped   = ({1'b0, line_new} > req_next_plus2);
+  assign restart_due    = ~anchored | (~compare & (~lo_ge_base_kept | (lreq_load ? jump_stepped : jump_kept)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= phase_first_new & cell_valid_new & ~cell_outside_new & ~restart & (restart_due | start);
+    end
+  end
+
   // REGISTER CHECKS
-  // hold_q and read_due must equal their combinational forms on this cycle's
-  // registers, the compare as the specification states it and the read slots
-  // of the plan. The reset term keeps the checks quiet before the first reset.
+  // hold_q, restart and read_due must equal their combinational forms on this
+  // cycle's registers, the compare as the specification states it and the read
+  // slots of the plan. The reset term keeps the checks quiet before the first
+  // reset.
   /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
     assert (!rst_n || hold_q == (compare & ~(anchored & lo_ge_base & hi_lt_fill)));
+    assert (!rst_n || restart == (compare & (~anchored | ~lo_ge_base | jump)));
     assert (!rst_n || read_due == (plan_used & {8{plan_reads & phase_read}}));
   end
   /* verilator lint_on SYNCASYNCNET */

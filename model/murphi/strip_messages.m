@@ -9,9 +9,10 @@ const
   SLOTS: 2;
   BEATS: 3;
   LIMIT: 4;                                -- outstanding limit, one ring
+  REQUESTS: 2;                             -- line request buffer entries
   LAST_LINE: 9;
   GUARD: 0;                                -- eviction guard, base revision
-  HOLD_BOUND: 27;                          -- messages a hold may take
+  HOLD_BOUND: 28;                          -- messages a hold may take
 
 type
   line_t: 0..LAST_LINE;
@@ -21,6 +22,7 @@ type
   bank_t: 0..BANKS - 1;
   slot_t: 0..SLOTS - 1;
   queue_index_t: 0..LIMIT - 1;
+  request_index_t: 0..REQUESTS - 1;
 
   -- A line in flight. stale marks a line of an earlier placement and old a
   -- line of an earlier grid. Both are bookkeeping for the checks only.
@@ -48,9 +50,10 @@ var
   beat: beat_t;
   running: boolean;
 
-  -- LINE REQUEST REGISTER
-  lreq_valid: boolean;
-  lreq: flight_t;
+  -- LINE REQUEST BUFFER
+  -- Entry 0 is on the port.
+  lreq: array [request_index_t] of flight_t;
+  requests: 0..REQUESTS;
 
   -- MEMORY CONTROLLER
   queue: array [queue_index_t] of flight_t;
@@ -92,12 +95,16 @@ begin
   return cell = READING & (bank_of(lo) = bank | bank_of(hi) = bank);
 end;
 
-function stale_lines(): 0..LIMIT + 1;
-var count: 0..LIMIT + 1;
+function stale_lines(): 0..LIMIT + REQUESTS;
+var count: 0..LIMIT + REQUESTS;
 begin
   count := 0;
-  if lreq_valid & lreq.stale then
-    count := count + 1;
+  for i: request_index_t do
+    if i < requests then
+      if lreq[i].stale then
+        count := count + 1;
+      end;
+    end;
   end;
   for i: queue_index_t do
     if i < queued then
@@ -112,9 +119,11 @@ end;
 -- Every line in flight is marked, so that a later store of it is caught.
 procedure mark_in_flight(stale: boolean; old: boolean);
 begin
-  if lreq_valid then
-    lreq.stale := lreq.stale | stale;
-    lreq.old := lreq.old | old;
+  for i: request_index_t do
+    if i < requests then
+      lreq[i].stale := lreq[i].stale | stale;
+      lreq[i].old := lreq[i].old | old;
+    end;
   end;
   for i: queue_index_t do
     if i < queued then
@@ -152,8 +161,10 @@ begin
       undefine queue[i];
     end;
   end;
-  if !lreq_valid then
-    undefine lreq;
+  for i: request_index_t do
+    if i >= requests then
+      undefine lreq[i];
+    end;
   end;
   if cell = EMPTY then
     undefine lo;
@@ -180,6 +191,7 @@ begin
   if !anchored | lo < base | lo > req_next then
     cover "restart above the oldest line with lines in flight" anchored & lo < base & req_next > fill_next;
     cover "restart past every line requested with the ring full" anchored & lo > req_next & fill_next = base + RING;
+    cover "restart with both request entries waiting" anchored & requests = REQUESTS;
     discard := discard + (req_next - fill_next);
     base := lo;
     fill_next := lo;
@@ -245,15 +257,15 @@ end;
 
 -- LINE REQUESTS
 rule "request loaded"
-  !lreq_valid & running & anchored & req_next < base + RING & req_next <= LAST_LINE & outstanding < LIMIT
+  requests < REQUESTS & running & anchored & req_next < base + RING & req_next <= LAST_LINE & outstanding < LIMIT
 ==>
 begin
   cover "line requested while a discarded line of its slot is in flight"
     exists i: queue_index_t do i < queued & queue[i].line % RING = req_next % RING end;
-  lreq.line := req_next;
-  lreq.stale := false;
-  lreq.old := false;
-  lreq_valid := true;
+  lreq[requests].line := req_next;
+  lreq[requests].stale := false;
+  lreq[requests].old := false;
+  requests := requests + 1;
   req_next := req_next + 1;
   outstanding := outstanding + 1;
   age();
@@ -261,13 +273,18 @@ begin
 end;
 
 rule "request"
-  lreq_valid
+  requests > 0
 ==>
 begin
   assert queued < LIMIT "memory controller holds more lines than the limit";
-  queue[queued] := lreq;
+  queue[queued] := lreq[0];
   queued := queued + 1;
-  lreq_valid := false;
+  for i: request_index_t do
+    if i + 1 < requests then
+      lreq[i] := lreq[i + 1];
+    end;
+  end;
+  requests := requests - 1;
   age();
   tidy();
 end;
@@ -347,6 +364,7 @@ rule "grid start"
 ==>
 begin
   cover "grid start with lines in flight" outstanding > 0;
+  cover "grid start with both request entries waiting" requests = REQUESTS;
   running := true;
   anchored := false;
   discard := discard + (req_next - fill_next);
@@ -374,7 +392,7 @@ begin
   discard := 0;
   beat := 0;
   running := false;
-  lreq_valid := false;
+  requests := 0;
   queued := 0;
   sent := 0;
   cell := EMPTY;
@@ -399,8 +417,8 @@ invariant "resident lines own distinct slots"
 invariant "fill never passes the requests"
   fill_next <= req_next;
 
-invariant "every outstanding line is on the port or at the memory controller"
-  outstanding = queued + (lreq_valid ? 1 : 0);
+invariant "every outstanding line is in the request buffer or at the memory controller"
+  outstanding = queued + requests;
 
 invariant "discard counts exactly the lines of earlier placements"
   discard = stale_lines();
@@ -409,7 +427,14 @@ invariant "lines of the current placement are in flight in request order"
   forall i: queue_index_t do
     (i < queued & !queue[i].stale) -> queue[i].line = fill_next + (i - discard)
   end &
-  (lreq_valid & !lreq.stale -> lreq.line + 1 = req_next);
+  forall i: request_index_t do
+    (i < requests & !lreq[i].stale) -> lreq[i].line + (requests - i) = req_next
+  end &
+  forall k: request_index_t do
+    (k < requests & lreq[k].stale) ->
+      (forall i: queue_index_t do i < queued -> queue[i].stale end) &
+      (forall i: request_index_t do i < k -> lreq[i].stale end)
+  end;
 
 -- With the outstanding limit at one ring, a line and the line a ring
 -- later are never both in flight for the current placement.
@@ -418,8 +443,11 @@ invariant "one line in flight per slot"
     forall j: queue_index_t do
       (i < j & j < queued & !queue[i].stale & !queue[j].stale) -> queue[i].line % RING != queue[j].line % RING
     end &
-    ((i < queued & !queue[i].stale & lreq_valid & !lreq.stale) -> queue[i].line % RING != lreq.line % RING)
-  end;
+    forall k: request_index_t do
+      (i < queued & !queue[i].stale & k < requests & !lreq[k].stale) -> queue[i].line % RING != lreq[k].line % RING
+    end
+  end &
+  ((requests = REQUESTS & !lreq[0].stale & !lreq[1].stale) -> lreq[0].line % RING != lreq[1].line % RING);
 
 liveness "held window becomes resident"
   cell != HELD;

@@ -12,6 +12,7 @@ const
   LAST_LINE: 7;
   II: 4;
   BUFFER: 2;
+  REQUESTS: 2;                             -- line request buffer entries
   GUARD: 0;                                -- eviction guard, base revision
   HOLD_BOUND: 9;                           -- ready cycles a hold may take
 
@@ -25,6 +26,7 @@ type
   phase_t: 0..II - 1;
   queue_index_t: 0..LIMIT - 1;
   buffer_index_t: 0..BUFFER - 1;
+  request_index_t: 0..REQUESTS - 1;
 
   -- stale marks a line of an earlier placement and old a line of an
   -- earlier grid. Both are bookkeeping for the checks only.
@@ -81,9 +83,10 @@ var
   beat: word_t;
   running: boolean;
 
-  -- LINE REQUEST REGISTER
-  lreq_valid: boolean;
-  lreq: flight_t;
+  -- LINE REQUEST BUFFER
+  -- Entry 0 is on the port.
+  lreq: array [request_index_t] of flight_t;
+  requests: 0..REQUESTS;
 
   -- FILL BUFFER
   fill_tready: boolean;
@@ -128,8 +131,8 @@ begin
   return cell_valid & phase = 0 & !hit();
 end;
 
-function stale_lines(): 0..LIMIT + BUFFER + 1;
-var count: 0..LIMIT + BUFFER + 1;
+function stale_lines(): 0..LIMIT + BUFFER + REQUESTS;
+var count: 0..LIMIT + BUFFER + REQUESTS;
 begin
   count := 0;
   for i: buffer_index_t do
@@ -146,16 +149,20 @@ begin
       end;
     end;
   end;
-  if lreq_valid & lreq.stale then
-    count := count + 1;
+  for i: request_index_t do
+    if i < requests then
+      if lreq[i].stale then
+        count := count + 1;
+      end;
+    end;
   end;
   return count;
 end;
 
-function lines_in_flight(): 0..LIMIT + BUFFER + 1;
-var count: 0..LIMIT + BUFFER + 1;
+function lines_in_flight(): 0..LIMIT + BUFFER + REQUESTS;
+var count: 0..LIMIT + BUFFER + REQUESTS;
 begin
-  count := queued;
+  count := queued + requests;
   for i: buffer_index_t do
     if i < buffered then
       if buffer[i].last then
@@ -163,17 +170,14 @@ begin
       end;
     end;
   end;
-  if lreq_valid then
-    count := count + 1;
-  end;
   return count;
 end;
 
 -- Lines of the current placement, from the fill buffer to the request
--- register, must be fill_next, fill_next + 1 and so on up to req_next - 1,
+-- buffer, must be fill_next, fill_next + 1 and so on up to req_next - 1,
 -- after every line of an earlier placement.
 function in_request_order(): boolean;
-var expected: 0..LAST_LINE + 2;
+var expected: 0..LAST_LINE + REQUESTS + 1;
 var current: boolean;
 begin
   expected := fill_next;
@@ -200,12 +204,15 @@ begin
       end;
     end;
   end;
-  if lreq_valid then
-    if lreq.stale then
-      if current then return false; end;
-    else
-      if lreq.line != expected then return false; end;
-      expected := expected + 1;
+  for i: request_index_t do
+    if i < requests then
+      if lreq[i].stale then
+        if current then return false; end;
+      else
+        current := true;
+        if lreq[i].line != expected then return false; end;
+        expected := expected + 1;
+      end;
     end;
   end;
   return expected = req_next;
@@ -225,9 +232,11 @@ begin
       queue[i].old := queue[i].old | old;
     end;
   end;
-  if lreq_valid then
-    lreq.stale := lreq.stale | stale;
-    lreq.old := lreq.old | old;
+  for i: request_index_t do
+    if i < requests then
+      lreq[i].stale := lreq[i].stale | stale;
+      lreq[i].old := lreq[i].old | old;
+    end;
   end;
 end;
 
@@ -265,8 +274,10 @@ begin
       undefine queue[i];
     end;
   end;
-  if !lreq_valid then
-    undefine lreq;
+  for i: request_index_t do
+    if i >= requests then
+      undefine lreq[i];
+    end;
   end;
   if !cell_valid then
     undefine lo;
@@ -354,6 +365,7 @@ ruleset full: boolean; ready: boolean; present: boolean; control: control_t; ent
     start_fill_next: next_t;
     start_req_next: next_t;
     start_discard: count_t;
+    start_requests: 0..REQUESTS;
     was_held: boolean;
   begin
     -- COMPARE
@@ -366,6 +378,7 @@ ruleset full: boolean; ready: boolean; present: boolean; control: control_t; ent
     start_fill_next := fill_next;
     start_req_next := req_next;
     start_discard := discard;
+    start_requests := requests;
     cover "output stall at the compare" compare & !hold & fifo_full_q;
     cover "output stall between the reads of a straddling window" cell_valid & phase = 2 & fifo_full_q & w0 != w1;
 
@@ -441,17 +454,24 @@ ruleset full: boolean; ready: boolean; present: boolean; control: control_t; ent
     fill_tready := buffered <= 1;
 
     -- LINE REQUEST PORT
-    if lreq_valid & ready then
+    -- The load needs a free entry at the start of the cycle, so ready takes
+    -- no part in it.
+    if requests > 0 & ready then
       assert queued < LIMIT "memory controller holds more lines than the limit";
-      queue[queued] := lreq;
+      queue[queued] := lreq[0];
       queued := queued + 1;
-      lreq_valid := false;
+      for i: request_index_t do
+        if i + 1 < requests then
+          lreq[i] := lreq[i + 1];
+        end;
+      end;
+      requests := requests - 1;
     end;
-    if !lreq_valid & running & anchored & !restart & req_next < base + RING & req_next <= LAST_LINE & start_outstanding < LIMIT then
-      lreq.line := req_next;
-      lreq.stale := false;
-      lreq.old := false;
-      lreq_valid := true;
+    if start_requests < REQUESTS & running & anchored & !restart & req_next < base + RING & req_next <= LAST_LINE & start_outstanding < LIMIT then
+      lreq[requests].line := req_next;
+      lreq[requests].stale := false;
+      lreq[requests].old := false;
+      requests := requests + 1;
       req_next := req_next + 1;
       outstanding := outstanding + 1;
     end;
@@ -466,6 +486,7 @@ ruleset full: boolean; ready: boolean; present: boolean; control: control_t; ent
       cover "restart above the oldest line with lines in flight" anchored & lo < base & start_req_next > start_fill_next;
       cover "restart past every line requested with the ring full" anchored & lo > start_req_next & start_fill_next = base + RING;
       cover "restart with beats in the fill buffer" buffered > 0;
+      cover "restart with both request entries waiting" start_requests = REQUESTS;
       discard := start_discard + (start_req_next - start_fill_next);
       base := lo;
       fill_next := lo;
@@ -483,6 +504,7 @@ ruleset full: boolean; ready: boolean; present: boolean; control: control_t; ent
     if control = START then
       cover "grid start with lines in flight" start_req_next > start_fill_next;
       cover "grid start with beats in the fill buffer" buffered > 0;
+      cover "grid start with both request entries waiting" start_requests = REQUESTS;
       running := true;
       anchored := false;
       discard := start_discard + (start_req_next - start_fill_next);
@@ -560,7 +582,7 @@ begin
   discard := 0;
   beat := 0;
   running := false;
-  lreq_valid := false;
+  requests := 0;
   fill_tready := true;
   buffered := 0;
   queued := 0;
