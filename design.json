@@ -63,6 +63,7 @@
       "+test=edges",
       "+test=backpressure",
       "+test=tiles",
+      "+test=wide",
       "+test=images",
       "+test=registers",
       "+test=resets"

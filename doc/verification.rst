@@ -17,7 +17,7 @@ model                  behaviour
 =====================  =====================================================================================
 ``ore_tb_memory``      takes line requests in order and returns 64 beats a line after a set latency. Request ready and beat gaps follow a seeded xorshift generator. Pixel k of line n of image i is a 12-bit hash of (i, n, k), and the upper four bits of each lane carry random values. It can misplace fill_tlast on one line.
 ``ore_tb_dem_cache``   sends the tiles of a grid once each, in raster order, 256 quads a tile with dem_tlast on the last. Post heights come from one of seven terrain functions. Beat gaps and a pause before each tile are set per run, and it can misplace dem_tlast on one tile.
-``ore_tb_compressor``  takes pixels always, at a random rate, or with a stop after each pixel that begins 0 to 40 cycles after the transfer and lasts 3, 45, 130 or 170 cycles, so stops begin at every phase of the interval and meet every FIFO depth.
+``ore_tb_compressor``  takes pixels always, at a random rate, or with a stop after each pixel that begins 0 to 40 cycles after the transfer and lasts 3, 45, 130 or 170 cycles, so stops begin at every phase of the interval and meet every FIFO depth. It can also be stopped, or paced to one pixel in a set number of cycles.
 register driver        tasks in the testbench that make four-phase transfers on clk_hk. Inputs change at the falling edge of clk_hk and reg_req is held until reg_ack is seen, as software would.
 =====================  =====================================================================================
 
@@ -51,7 +51,7 @@ A hit needs the lowest window line at or above the oldest line held, so a window
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. All runs together take about 15 s of Verilator simulation on the RTL.
+Each run is selected with ``+test=NAME``. All eleven runs together take 16 to 20 s of Verilator simulation on the RTL, depending on the load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +89,10 @@ Each run is selected with ``+test=NAME``. All runs together take about 15 s of V
      - 2 by 2 tiles of D = 1 from a DEM cache that pauses before every tile (bubbles, including the first tile after reset). GRID.SUBDIV = 3 with two stacked tiles from a fast DEM cache, which waits for the walk. Two tiles side by side with D = 2 and full rational polynomials.
      - tile order, DEM free limit, bubbles at issue, SUBDIV = 3, saturated terms, inexact quotients
      - R4, S4
+   * - wide
+     - Three tiles across and two down with D = 1, lines 234 to 266 and a memory controller that takes requests in 5 of 16 cycles. The compressor is stopped until the output FIFO is full, then takes one pixel every 40 cycles.
+     - tile column count past 1, ring restarts at each tile change, second entry of the request buffer, FIFO push in the cycle of a pop with a pixel waiting
+     -
    * - images
      - Two images on the same lines (4142 to 4159) with different pixel functions, without a reset. A fill latency of 2,000 cycles leaves lines of the first image in flight at its end.
      - START clears the anchor and discards lines in flight
@@ -98,11 +102,13 @@ Each run is selected with ``+test=NAME``. All runs together take about 15 s of V
      - busy rule, framing bits and their clearing, unlisted addresses
      -
    * - resets
-     - Random register contents, then each reset alone and both together at minimum length. An access held across each reset. A reset of each kind in each of 36 clk_core cycles from the request. A core reset in mid-row with the fill in mid-line and the DEM cache in mid-tile, then rows of another length. A housekeeping reset in mid-grid. A START held across a core reset, which runs a grid on the reset register file while the DEM cache offers a quad in the first cycle after the reset.
+     - Random register contents, then each reset alone and both together at minimum length. An access held across each reset. A reset of each kind in each of 36 clk_core cycles from the request. A core reset in mid-row with the fill in mid-line and the DEM cache in mid-tile, then rows of another length. A housekeeping reset in mid-grid. A START held across a core reset, which runs a grid on the reset register file while the DEM cache offers a quad in the first cycle after the reset. A write and a read held past reg_ack, with the bus moved to another write, across a core reset.
      - the outcome of a reset in each phase of a transfer, domain separation, port silence during reset, row framing after a core reset
      - R9, R10, S5
 
 For a reset during a transfer the testbench expects the following, from the specification, section Resets. After a housekeeping reset a write always lands and a read returns the register. After a core reset, or both, the access counts only if reg_ack was seen after the core reset ended: a write then lands and a read returns zero. Otherwise the access was made before the reset, so a write is cleared by it and a read returns the old value. A transfer lasts at most 27 clk_core cycles from request to the fall of reg_ack, so the 36 offsets cover it.
+
+The interface asks for reg_addr, reg_we and reg_wdata to be stable only until reg_ack rises. One case of the resets run keeps reg_req high after reg_ack, moves the bus to a write of LON_OFF and then resets the core. The clk_hk side captures the bus only when a request starts, so the core repeats the first access. A repeated write lands on the reset register file, a repeated read returns zero, and LON_OFF must read zero afterwards. With the bus captured again during the transfer, in both the model and the design, the run fails on the repeated read.
 
 Throughput figure
 -----------------
@@ -125,13 +131,44 @@ Limits
 Mutants
 -------
 
-The mutants check of ``make ci`` on commit 6d51008 passed: 28 of 30 caught over all modules and 18 of 20 in control logic. On commit 06b7d8a it caught 28 of 30 and 19 of 20. The survivors of both runs are listed here until a test catches them (the draw numbers them anew when the RTL moves).
+The mutants check of commit 6d51008 left four survivors, and the ten runs of that commit left five on the RTL that has the two-entry line-request buffer of the strip manager. We added the wide run and the core reset after the acknowledge, and ran the check with the ten runs and with all eleven on that RTL (``signoff run signoff/ortho_engine.toml -j 2 --only bench,mutants``).
 
-======  ==========================================================  ==============================================================
-number  mutant                                                      why no run catches it
-======  ==========================================================  ==============================================================
-1       ``!req_hk`` stuck at 1 in ``u_regs.capture``                The bus is captured again during a transfer. This shows only if reg_addr, reg_we or reg_wdata change while reg_req is high, which the interface forbids, so no run drives it.
-7       ``stall`` stuck at 0 in the normalizer's ``slot_end``       Both terms of ``stall`` rise only in phase 0, so ``stall`` is never high in phase II-1, where ``slot_end`` is decoded. No reachable state tells the two apart.
-106     ``phase == ROUND_PHASE`` inverted in the sample divider      Not yet understood (107 in the run on 06b7d8a). The rounding register is loaded in every other phase instead, and the runs see the same value at the slot end. A directed test of the rounding step at the edges of a sixteenth is the next step.
-111     ``tile_x_q[0]`` stuck at 0 in the tile-column increment     The widest grid of the runs is two tiles, so the column count never steps from 1 to 2. A grid of three or more tiles across catches it and is the next test to add.
-======  ==========================================================  ==============================================================
+==================  ==================  ==================
+runs                all modules         control logic
+==================  ==================  ==================
+ten runs            27 of 30            18 of 20
+eleven runs         29 of 30            19 of 20
+==================  ==================  ==================
+
+The draw numbers the mutants anew whenever the RTL moves, so they are named here by place and change.
+
+==========================================================  ==============  ==============================================================
+mutant                                                      verdict         test or reason
+==========================================================  ==============  ==============================================================
+``!req_hk`` stuck at 1 in ``u_regs.capture``                caught, resets  The bus is captured again while reg_req is high and the acknowledge is low. After reg_ack the bus may change, and a core reset then drops the acknowledge, so the repeated access takes the moved bus and writes LON_OFF.
+``lreq_spare_data[7]`` stuck at 0                           caught, wide    Requests for lines 234 to 255 wait in the second entry of the request buffer while lreq_ready is low. The earlier runs with a random lreq_ready request only lines with bit 7 clear.
+``tile_x_q[0]`` stuck at 0 in the tile-column increment     caught, wide    The column count steps from 1 to 2 only in a grid three tiles across. The mutant repeats column 1, so the walk never ends the tile row.
+``stall`` stuck at 0 in the normalizer's ``slot_end``       survives        Not reachable. ``hold`` is loaded only for phase 0, and ``fifo_full_q`` rises only with the push at a slot end, so ``stall`` is never high in phase II-1, where ``slot_end`` is decoded.
+``phase == ROUND_PHASE`` inverted in the sample divider     survives        Not reachable. The mutant loads the rounded position in every phase but the rounding phase. The scaled quotient, the sign and SAMP_OFF are all fixed from the rounding phase to the slot end (set-up writes are ignored while busy), and the position is used only at the slot end, so both load the same value. A test at the edges of a sixteenth does not change that.
+==========================================================  ==============  ==============================================================
+
+Each of the five was also applied by hand to a copy of the RTL and built into the testbench. The first three fail the runs named, through the model comparison, and the last two pass all eleven runs.
+
+Coverage
+--------
+
+The coverage check of signoff counts the RTL's lines and branches over all runs (``signoff run signoff/ortho_engine.toml -j 2 --only bench,coverage``). Both figures below are from the same RTL as the mutants above.
+
+==================  ==========================  ==========================
+runs                lines                       branches
+==================  ==========================  ==========================
+ten runs            99.652 % (860 of 863)       99.211 % (377 of 380)
+eleven runs         99.884 % (862 of 863)       99.474 % (378 of 380)
+==================  ==========================  ==========================
+
+The paced compressor of the wide run adds the push into the output FIFO in the cycle in which the head is taken with a second pixel waiting. Two branches and one line stay unreached:
+
+* ``ore_coef_file``, the arm of ``coef_step < II`` that reads zero, and its one line. It cannot be reached from the ports, because ``coef_step`` is loaded from the next value of ``phase``, which never reaches II.
+* ``ore_reset_sync``, the ``scan_mode`` arm of the reset select. The testbench holds scan_mode low, because it runs the functional mode only. The bypass is a scan-mode function and is not checked by this testbench.
+
+The FIFO branch above is reached only for entry 0. A push that meets a shift with two or three pixels behind the head needs a count of three or more before the edge, and ``fifo_full_q`` stalls the slot end at that count.

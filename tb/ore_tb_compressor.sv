@@ -6,8 +6,9 @@ module ore_tb_compressor (
   input  logic        pix_tvalid,
   input  logic        pix_tlast,
   output logic        pix_tready,
-  input  int          mode,           // 0 ready, 1 random, 2 stop sweep, 3 stopped
+  input  int          mode,           // 0 ready, 1 random, 2 stop sweep, 3 stopped, 4 paced
   input  int          ready_rate,     // mode 1: ready in ready_rate of 16 cycles
+  input  int          ready_period,   // mode 4: ready in one cycle of every ready_period
   input  logic [31:0] seed
 );
   timeunit 1ns;
@@ -71,6 +72,7 @@ module ore_tb_compressor (
         0: pix_tready <= 1'b1;
         1: pix_tready <= (int'(state[3:0]) < ready_rate);
         2: pix_tready <= !(cycle + 1 >= stop_begin && cycle + 1 < stop_end);
+        4: pix_tready <= ((cycle + 1) % longint'(ready_period) == 0);
         default: pix_tready <= 1'b0;
       endcase
     end

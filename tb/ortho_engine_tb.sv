@@ -74,6 +74,7 @@ module ortho_engine_tb;
 
   int          sink_mode = 0;
   int          sink_ready_rate = 16;
+  int          sink_ready_period = 40;
   logic [31:0] sink_seed = 32'h3;
 
   string       test = "workload";
@@ -190,16 +191,17 @@ module ortho_engine_tb;
   );
 
   ore_tb_compressor compressor (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .cycle      (cycle),
-    .pix_tdata  (pix_tdata),
-    .pix_tvalid (pix_tvalid),
-    .pix_tlast  (pix_tlast),
-    .pix_tready (pix_tready),
-    .mode       (sink_mode),
-    .ready_rate (sink_ready_rate),
-    .seed       (sink_seed)
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .cycle        (cycle),
+    .pix_tdata    (pix_tdata),
+    .pix_tvalid   (pix_tvalid),
+    .pix_tlast    (pix_tlast),
+    .pix_tready   (pix_tready),
+    .mode         (sink_mode),
+    .ready_rate   (sink_ready_rate),
+    .ready_period (sink_ready_period),
+    .seed         (sink_seed)
   );
 
   // FAILURE
@@ -1000,6 +1002,45 @@ module ortho_engine_tb;
     run_grid();
   endtask
 
+  // WIDE
+  // Three tiles across and two down with D = 1, so the tile column steps from 1 to 2 and wraps
+  // from 2 to 0. The line runs from about 234 to 266, with bit 7 or bit 8 set, and moves back up
+  // at each step to the next tile column, where the ring restarts. The memory controller takes
+  // requests in 5 of 16 cycles, so requests wait behind the head of the request port.
+  //
+  // The compressor is stopped until the output FIFO is full and then takes one pixel every 40
+  // cycles, in step with the interval. The push that ends a slot then meets the pop of the
+  // oldest pixel in the same cycle, with a second pixel waiting behind the head.
+  task automatic run_wide();
+    watchdog_cycles = 100000;
+    memory_latency = 20;
+    memory_ready_rate = 5;
+    memory_beat_rate = 16;
+    dem_beat_rate = 16;
+    sink_mode = 3;
+    sink_ready_period = 40;
+
+    scene_default();
+    scene_tiles_x = 2;
+    scene_tiles_y = 1;
+    scene_centre(16, 24);
+    scene_line_off = 250;
+    coef(2, 0, 128);
+    coef(1, 0, 3);
+    coef(1, 2, 512);
+    coef(3, 2, 60);
+    program_scene();
+    start_grid();
+    for (int waited = 0; !pix_tvalid; waited++) begin
+      @(posedge clk_core);
+      if (waited > 2000)
+        fail("no pixel offered to the stopped compressor");
+    end
+    repeat (200) @(posedge clk_core);
+    sink_mode = 4;
+    finish_grid();
+  endtask
+
   // IMAGES
   // A long fill latency leaves lines of the first image in flight when its grid ends. The
   // second image uses the same lines with another pixel function, so any stale line shows.
@@ -1157,6 +1198,39 @@ module ortho_engine_tb;
     reg_check(LAT_OFF);
   endtask
 
+  // A transfer held past its acknowledge, with the bus moved to a write of another register,
+  // then a core reset. The core repeats the access with the bus captured when the request rose,
+  // so the moved bus must never land. The first access is a write or a read of LAT_OFF.
+  task automatic reset_after_ack(input logic write);
+    logic [31:0] pattern;
+    logic [31:0] data;
+    pattern = next_random() & 32'h00FF_FFFF;
+    if (!write)
+      reg_write(LAT_OFF, pattern);
+    @(negedge clk_hk);
+    reg_we = write;
+    reg_addr = LAT_OFF;
+    reg_wdata = pattern;
+    reg_req = 1'b1;
+    @(negedge clk_hk);
+    wait_ack(1'b1);
+    reg_we = 1'b1;
+    reg_addr = LON_OFF;
+    reg_wdata = ~pattern;
+    core_reset(12);
+    wait_ack(1'b0);
+    wait_ack(1'b1);
+    data = reg_rdata;
+    reg_req = 1'b0;
+    @(negedge clk_hk);
+    wait_ack(1'b0);
+    if (write)
+      shadow[LAT_OFF] = pattern;
+    else if (data !== 32'h0)
+      fail($sformatf("read repeated after a core reset gave %0h", data));
+    check_all_registers();
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic        busy;
@@ -1208,6 +1282,10 @@ module ortho_engine_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset < 36; offset++)
         reset_in_transfer(kind, offset, offset % 2 == 0);
+
+    // a core reset after the acknowledge, with reg_req still high and the bus changed
+    reset_after_ack(1'b1);
+    reset_after_ack(1'b0);
 
     // core reset in mid-row, with the fill in mid-line and the DEM cache in mid-tile
     dem_beat_rate = 4;
@@ -1298,6 +1376,7 @@ module ortho_engine_tb;
       "edges": run_edges();
       "backpressure": run_backpressure();
       "tiles": run_tiles();
+      "wide": run_wide();
       "images": run_images();
       "registers": run_registers();
       "resets": run_resets();
