@@ -25,6 +25,9 @@ set_clock_latency 0 [get_pins -of_objects $clock_gates -filter "name == GCLK"]
 set_routing_layers -signal Metal2-Metal5
 global_placement -timing_driven -routability_driven -density 0.50
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # SPARE CELLS
 # One group on every grid point that is clear of the macros, with its inputs on tie-low cells of
 # at most eight loads each. Groups and ties are dont_touch so that repair leaves them alone.

@@ -27,8 +27,9 @@ set_timing_derate -late -net_delay 1.05
 # Functional operation, test mode off
 set_case_analysis 0 [get_ports scan_mode]
 if {$::scan_free} {
-  # The enable is static during capture and reaches both clock domains, so only its delay is bounded
-  set_max_delay 7.0 -ignore_clock_latency -from [get_ports scan_en]
+  # The enable is static during capture and shift, and the tester changes it at least half a shift period
+  # (20 ns) ahead of the next edge, so only its delay is bounded, by that time. This reaches the flow alone.
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_en]
   # Static enable, no hold check
   set_false_path -hold -from [get_ports scan_en]
 } else {
