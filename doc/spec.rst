@@ -377,7 +377,7 @@ Outcome of a reset in each phase of a register transfer:
 Scan
 ----
 
-Every register is a scan flop. Eight chains are stitched by location after placement: chains 0 to 6 hold clk_core registers in nearly equal lengths and chain 7 holds the clk_hk registers, so no chain changes clock. scan_en drives the test enable of every clock gate, so shift reaches every register. While scan_mode is high, ``ore_reset_sync`` passes its reset pin straight through, so shifting through a synchronizer never resets its domain. The RTL declares the scan ports and ties scan_out low.
+Every register is a scan flop. Eight chains are stitched by location after placement: chains 0 to 6 hold clk_core registers in nearly equal lengths and chain 7 holds the clk_hk registers, so no chain changes clock. scan_en drives the test enable of every clock gate, so shift reaches every register. While scan_mode is high, ``ore_reset_sync`` passes its reset pin straight through, so shifting through a synchronizer never resets its domain. The RTL declares the scan ports and ties scan_out low. Each synchronizer's first stage is followed in its chain by its own second stage, so that its output still drives that flop alone, and no chain ends on a first stage. The stitching writes the chain order, which the scan shift simulation reads.
 
 Floorplan
 ---------
@@ -395,6 +395,8 @@ Power grid
 ~~~~~~~~~~
 
 Metal1 rails follow the rows. TopMetal1 straps of 4 um run north-south at 100 um per net and are the block's supply pins. Metal5 straps of 2 um at a 20 um pitch run east-west over every SRAM, crossing its VDD!, VDDARRAY! and VSS! pins on Metal4, and join the TopMetal1 straps. TopMetal2 is left to the chip.
+
+The chip's TopMetal2 straps are taken to run east-west across the block, one VDD and one VSS strap in every 100 um, with VDD 25 um and VSS 75 um above each multiple of 100 um from the die's south edge. Each crossing with a TopMetal1 strap of the same net is a feed point of the static IR analysis (280 a net at the current outline).
 
 Power at the slow corner with 10% input activity was estimated at 49.9 mW (8.5 mW in the SRAMs), about 46 mA at 1.08 V. The 3% limit is 32 mV a rail. The via stacks from Metal1 to TopMetal1 dominate the drop (20 ohm a cut in the LEF), so they carry four cuts. A scratch analysis with the LEF's resistances gave 0.42% on VDD and 0.33% on VSS with the grid fed over its TopMetal1 straps. These are estimates from placement, not sign-off figures, and they leave most of the limit to the chip level, whose drop adds to the block's.
 

@@ -1,4 +1,4 @@
-include = "signoff/ortho_engine.limits.toml"
+include = ["signoff/ortho_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -41,10 +41,20 @@ reason = "scan_mode bypasses the reset synchronizers, so in shift the reset pins
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.req_hk", "u_regs.ack_core"]
+from = ["u_regs.req_hk_reg", "u_regs.ack_core_reg"]
 reason = "request and acknowledge levels of the four-phase register handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.bus_we", "u_regs.bus_addr", "u_regs.bus_wdata", "u_regs.read_core"]
+from = ["u_regs.bus_we_reg", "u_regs.bus_addr[*]_reg", "u_regs.bus_wdata[*]_reg", "u_regs.read_core[*]_reg"]
 reason = "bus and read-data registers hold still while the synchronized request or acknowledge qualifies them"
+
+[[allow]]
+what = "constant_output"
+names = ["pix_tdata[12]", "pix_tdata[13]", "pix_tdata[14]", "pix_tdata[15]"]
+reason = "output pixels are 12 bits wide and the upper four bits of the 16-bit field are zero by the interface definition"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_tdata[12]", "fill_tdata[13]", "fill_tdata[14]", "fill_tdata[15]", "fill_tdata[28]", "fill_tdata[29]", "fill_tdata[30]", "fill_tdata[31]", "fill_tdata[44]", "fill_tdata[45]", "fill_tdata[46]", "fill_tdata[47]", "fill_tdata[60]", "fill_tdata[61]", "fill_tdata[62]", "fill_tdata[63]"]
+reason = "fill beats carry four 12-bit pixels in 16-bit lanes, and the upper four bits of each lane are not used"
