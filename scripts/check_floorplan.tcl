@@ -383,7 +383,7 @@ report scan_flops [expr {$flops > 0 && ![llength $plain]}] [expr {[llength $plai
 
 # CLOCK LEAVES IN THE ECO AREA
 # Each leaf net that reaches a register of the strip manager or the register port drives six sinks or fewer.
-if {$stage eq "cts"} {
+if {$stage in {cts route final}} {
   set built 0
   foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]]} {
