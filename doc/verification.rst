@@ -70,8 +70,8 @@ Each run is selected with ``+test=NAME``. All eleven runs together take 16 to 20
      - hold, fill during a hold, bank ownership by the fill
      - R1
    * - refetch
-     - A mesa lifts the line by four lines, so rows that cross it move the window above the oldest line held.
-     - restart on lo < base, discard of lines in flight, a request left on the port across a restart
+     - A mesa lifts the line by four lines, so rows that cross it move the window above the oldest line held. In four rows the memory controller stops taking requests from the sixth pixel of the row until the restart in the next row has held the pixels for 300 cycles. It stops again in the last mesa row and resumes 600 cycles after the START of a second grid with windows on lines 26 to 34.
+     - restart on lo < base, discard of lines in flight, two requests left on the port across a restart and across a START
      - R1
    * - jumps
      - Plateaus move the window 40 lines twice, after the ring has filled, then 30 lines twice. Cells outside the image lie between rows.
@@ -109,6 +109,35 @@ Each run is selected with ``+test=NAME``. All eleven runs together take 16 to 20
 For a reset during a transfer the testbench expects the following, from the specification, section Resets. After a housekeeping reset a write always lands and a read returns the register. After a core reset, or both, the access counts only if reg_ack was seen after the core reset ended: a write then lands and a read returns zero. Otherwise the access was made before the reset, so a write is cleared by it and a read returns the old value. A transfer lasts at most 27 clk_core cycles from request to the fall of reg_ack, so the 36 offsets cover it.
 
 The interface asks for reg_addr, reg_we and reg_wdata to be stable only until reg_ack rises. One case of the resets run keeps reg_req high after reg_ack, moves the bus to a write of LON_OFF and then resets the core. The clk_hk side captures the bus only when a request starts, so the core repeats the first access. A repeated write lands on the reset register file, a repeated read returns zero, and LON_OFF must read zero afterwards. With the bus captured again during the transfer, in both the model and the design, the run fails on the repeated read.
+
+Requests left on the port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request loaded before a restart or a START stays in the request buffer until it is taken, and its line is dropped when it arrives. The refetch run holds lreq_ready low while the window steps down off the mesa, so both entries fill, and keeps it low over the restart in the next row. At the end of the first grid it keeps two requests waiting across the START and the first compare of the second grid.
+
+The testbench sees neither the buffer nor the restart, so it infers both from the ports. With the compressor always ready, the last pixel before a hold leaves in the first cycle of the hold, which is the cycle of the compare that restarts. Suppose a request waits at that pixel, and the next requests taken are that line, its successor and then a line out of sequence, all before the next pixel. Both entries were then full at the restart, because every request loaded after a restart belongs to the new placement. A new line below the one that waited marks a window above the oldest line held. A START with a request waiting over the whole register transfer is followed in the same way. On this inference the testbench checks that:
+
+* a request waiting when a hold or a START begins stays on the port until it is taken;
+* the first pixel after such a restart comes only after the memory controller has delivered the lines of the waiting requests and every line of the new window (four, fewer at the image edges).
+
+The refetch run also fails unless at least one restart above the oldest line held and one START found both entries full. The present RTL gives four restarts and one START. With the second grid the run ends after 64,000 cycles instead of 53,000.
+
+We ran the refetch run on copies of the reference model and the RTL that were changed alike, so that the model comparison could not see the change, and on two copies of the testbench with a stop removed. Where the counts are corrected, the dropped requests also leave ``outstanding`` and ``discard``, so the changed design keeps its counts consistent.
+
+==========================================================  ==============================================================
+change                                                      first failure of the refetch run
+==========================================================  ==============================================================
+a restart empties the request buffer, counts corrected      line 85 withdrawn from the port (cycle 11,370)
+a restart empties the request buffer, counts unchanged      line 85 withdrawn from the port (cycle 11,370)
+a START empties the request buffer, counts corrected        line 90 withdrawn from the port (cycle 52,669)
+a restart drops the second entry only, counts corrected     no restart above the oldest line held with both entries full
+a restart leaves the waiting requests out of ``discard``    pixel after 167 lines, before the four window lines from
+                                                            request 165 (cycle 13,075)
+no request stops in the first grid                          no restart above the oldest line held with both entries full
+no stop at the end of the first grid                        no START with both entries full
+==========================================================  ==============================================================
+
+A design that drops only the second entry keeps the head on the port, so only the count of restarts with both entries full finds it. The previous testbench passes all eleven runs on the first of these copies, because none of its runs has a request waiting on the port at a restart.
 
 Throughput figure
 -----------------

@@ -605,11 +605,91 @@ module ortho_engine_tb;
     end
   endtask
 
+  // REQUESTS ACROSS A RESTART OR A START
+  // With the compressor always ready, the last pixel before a hold is shown in the first cycle
+  // of the hold, which is the cycle of a compare that restarts. A request waiting then, taken
+  // later with its successor and followed by a line out of sequence before the next pixel, was
+  // the head of a full request buffer at the restart, because every request loaded after a
+  // restart belongs to the new placement. That line is below the one that waited only for a
+  // window above the oldest line held. A START made while a request waits over the whole
+  // register transfer is followed in the same way.
+  int          requests_taken = 0;
+  logic        port_waiting = 1'b0;        // a request waited in the last cycle
+  logic [15:0] port_line = 16'h0;
+  logic [15:0] previous_line = 16'h0;
+  logic        waiting_armed = 1'b0;
+  logic        waiting_start = 1'b0;
+  logic [15:0] waiting_line = 16'h0;
+  int          waiting_taken = 0;          // requests taken since the port was armed
+  logic        placement_seen = 1'b0;
+  int          placement_index = 0;        // port count of the first request of the new placement
+  int          placement_lines = 0;        // lines of it that the held window needs
+  int          restarts_two_waiting = 0;
+  int          starts_two_waiting = 0;
+
+  // lines covered by a window whose lowest line is low, after clamping
+  function automatic int window_lines(input int low, input int last);
+    if (low == 0)
+      return ((last < 2) ? last : 2) + 1;
+    return ((low + 3 < last) ? low + 3 : last) - low + 1;
+  endfunction
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      requests_taken = 0;
+      port_waiting = 1'b0;
+      waiting_armed = 1'b0;
+      waiting_start = 1'b0;
+      placement_seen = 1'b0;
+    end else begin
+      if (lreq_valid && lreq_ready) begin
+        if (waiting_armed) begin
+          if (waiting_taken > 0 && !placement_seen && lreq_data != previous_line + 16'd1) begin
+            placement_seen = 1'b1;
+            placement_index = requests_taken;
+            placement_lines = window_lines(int'(lreq_data), scene_last_line);
+            if (waiting_taken == 2 && waiting_start)
+              starts_two_waiting++;
+            else if (waiting_taken == 2 && lreq_data < waiting_line)
+              restarts_two_waiting++;
+          end
+          waiting_taken++;
+        end
+        previous_line = lreq_data;
+        requests_taken++;
+      end
+
+      // The hold cannot end before the new window is stored, and its lines follow those of
+      // the requests that waited.
+      if (pix_tvalid && pix_tready) begin
+        if (waiting_armed && placement_seen && lines_sent < placement_index + placement_lines)
+          fail($sformatf("pixel after a restart with %0d lines delivered, before the %0d window lines from request %0d, which follow the requests that waited",
+                         lines_sent, placement_lines, placement_index));
+        waiting_start = waiting_start && waiting_armed && waiting_taken == 0 && lreq_data == waiting_line;
+        waiting_armed = (sink_mode == 0) && lreq_valid && !lreq_ready;
+        waiting_line = lreq_data;
+        waiting_taken = 0;
+        placement_seen = 1'b0;
+      end
+      port_waiting = lreq_valid && !lreq_ready;
+      port_line = lreq_data;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (rst_core_n && waiting_armed && waiting_taken == 0 && (!lreq_valid || lreq_data !== waiting_line))
+      fail($sformatf("line %0d waited on the request port when a hold or a START began and was withdrawn before it was taken",
+                     waiting_line));
+  end
+
   // GRID RUN
   task automatic start_grid();
-    int subdivision;
-    int d;
-    logic busy;
+    int          subdivision;
+    int          d;
+    logic        busy;
+    logic        start_waiting;
+    logic [15:0] start_line;
+    int          start_mark;
     subdivision = (scene_subdiv == 3) ? 2 : scene_subdiv;
     d = 1 << subdivision;
     dem_tiles_x = scene_tiles_x + 1;
@@ -622,7 +702,17 @@ module ortho_engine_tb;
     row_length = 16 * d;
     grid_first = pixels_taken;
     dem_epoch++;
+    start_waiting = port_waiting;
+    start_line = port_line;
+    start_mark = requests_taken;
     reg_write(CTRL, 32'h1);
+    if (sink_mode == 0 && start_waiting && requests_taken == start_mark) begin
+      waiting_armed = 1'b1;
+      waiting_start = 1'b1;
+      waiting_line = start_line;
+      waiting_taken = 0;
+      placement_seen = 1'b0;
+    end
     engine_busy = 1'b1;
     expect_fill_framing = 1'b0;
     expect_dem_framing = 1'b0;
@@ -825,8 +915,32 @@ module ortho_engine_tb;
   // A mesa 60 m high (posts x 6 to 10, y 4 to 12 of terrain 7) lifts the line by four lines, so
   // rows that cross it move the window up past the oldest line held and the ring restarts.
   // c = -546 on H gives -546 * 480 / 4096 = -64 sixteenths for H = 8 * 60.
+  //
+  // Rows 3 to 12 restart at columns 5 and 6 and step back down off the mesa a few cells later,
+  // which frees ring slots. In rows 4, 6, 8 and 10 the memory controller stops taking requests
+  // from the sixth pixel of the row, so the step down fills both request entries, and resumes
+  // once the restart in the next row has held the pixels for 300 cycles. From the sixth pixel of
+  // row 12 it takes none until a second grid, with windows on lines 26 to 34, has started and
+  // made its first compare.
+  task automatic stop_requests(input longint from, input int quiet);
+    int     rate;
+    int     idle;
+    longint seen;
+    wait_pixels(from);
+    rate = memory_ready_rate;
+    memory_ready_rate = 0;
+    idle = 0;
+    seen = pixels_taken;
+    while (idle < quiet) begin
+      @(posedge clk_core);
+      idle = (pixels_taken == seen) ? idle + 1 : 0;
+      seen = pixels_taken;
+    end
+    memory_ready_rate = rate;
+  endtask
+
   task automatic run_refetch();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     memory_latency = 40;
     memory_ready_rate = 12;
     memory_beat_rate = 14;
@@ -840,7 +954,35 @@ module ortho_engine_tb;
     coef(3, 0, -546);
     coef(1, 2, 2400);
     coef(3, 2, 60);
-    run_grid();
+    program_scene();
+    start_grid();
+    fork
+      finish_grid();
+      begin
+        for (int row = 4; row <= 10; row += 2)
+          stop_requests(16 * row + 6, 300);
+        wait_pixels(16 * 12 + 6);
+        memory_ready_rate = 0;
+      end
+    join
+
+    scene_default();
+    scene_line_off = 30;
+    coef(2, 0, 40);
+    coef(1, 2, 2400);
+    coef(3, 2, 60);
+    program_scene();
+    start_grid();
+    repeat (600) @(posedge clk_core);
+    memory_ready_rate = 12;
+    finish_grid();
+
+    $display("refetch: %0d restarts and %0d starts with both request entries waiting",
+             restarts_two_waiting, starts_two_waiting);
+    if (restarts_two_waiting == 0)
+      fail("no restart above the oldest line held found both request entries waiting");
+    if (starts_two_waiting == 0)
+      fail("no START found both request entries waiting");
   endtask
 
   // JUMPS
