@@ -38,7 +38,7 @@ CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all synth cell-count flow ci model xreset signoff clean FORCE
-all: flow
+all: views
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step reruns on
@@ -81,7 +81,7 @@ cell-count:
 STAGE_NAMES := floorplan pdn place detail cts route final
 floorplan_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 pdn_SCRIPTS := flow/pdn.tcl
-place_SCRIPTS := flow/place.tcl
+place_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 detail_SCRIPTS := flow/detail_place.tcl
 cts_SCRIPTS := flow/cts.tcl
 route_SCRIPTS := flow/route.tcl
@@ -113,9 +113,71 @@ $(foreach stage,$(filter-out $(STAGES),$(STAGE_NAMES)),$(eval $(stage): ; @echo 
 
 flow: place
 
+# CLOCK TREE
+# Insertion delay and skew over every clk_core sink of a stage's database, at the slow corner.
+clock-report-%: $(BUILD)/%/$(DESIGN).odb
+	@mkdir -p $(BUILD)/clock_report
+	DB=$< CLOCK_REPORT=$(BUILD)/clock_report/$*.rpt \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+# FLOORPLAN AND SCAN TARGETS
+# Utilization, keep-outs, pins, macros and routing layers of a stage's database against the floorplan.
+check-floorplan-%: $(BUILD)/%/$(DESIGN).odb
+	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$< CHECK_STAGE=$* \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# IR FEED POINTS
+# signoff/power_sources.toml is generated from the power grid and committed. make signoff fails if the
+# committed copy is not the one that the current grid gives.
+POWER_SOURCES := signoff/power_sources.toml
+power-sources: $(BUILD)/pdn/$(DESIGN).odb
+	DB=$< OUT=$(POWER_SOURCES) openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+check-power-sources: $(BUILD)/pdn/$(DESIGN).odb
+	DB=$< OUT=$(BUILD)/power_sources.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
+	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES)
+
+# HAND-OFF VIEWS
+# Each corner's timing model and parasitics come from an OpenROAD process of their own, with only that
+# corner's libraries loaded, so that no corner's delays leak into another's model.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DB ?= $(BUILD)/final/$(DESIGN).odb
+VIEWS_THREADS ?= $(THREADS)
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_CORNERS := slow typical fast
+slow_VIEW_LIBS := $(SLOW_LIBS)
+typical_VIEW_LIBS := $(TYP_LIBS)
+fast_VIEW_LIBS := $(FAST_LIBS)
+view_corner_name = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(firstword $($(1)_VIEW_LIBS))))
+view_model = $(VIEWS_DIR)/$(DESIGN)_$(call view_corner_name,$(1)).lib
+
+define view_corner_rule
+$(VIEWS_DIR)/logs/$(1).sha256: FORCE | $(VIEWS_DB)
+	$$(call update_stamp,$$@,$(VIEWS_DB) flow/views_liberty.tcl $(SDC_FILE) $(RCX_RULES) $($(1)_VIEW_LIBS),corner=$(1))
+
+$(call view_model,$(1)): $(VIEWS_DIR)/logs/$(1).sha256
+	@echo "views: $(1) timing model and parasitics"
+	@IN_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) REPORT_DIR=$(VIEWS_DIR)/logs VIEWS_CORNER=$(1) \
+	  openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views_liberty.tcl \
+	  > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rule,$(corner))))
+
+$(VIEWS_DIR)/logs/views.sha256: FORCE | $(VIEWS_DB)
+	$(call update_stamp,$@,$(VIEWS_DB) flow/views.tcl $(SDC_FILE) $(SLOW_LIBS) $(FAST_LIBS),views)
+
+$(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_DIR)/logs/views.sha256 $(call view_model,slow) $(call view_model,fast)
+	@echo "views: abstract, netlists and constraints"
+	@IN_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
+	  openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+	  > $(VIEWS_DIR)/logs/views.log 2>&1 || { tail -n 30 $(VIEWS_DIR)/logs/views.log; exit 1; }
+
+views: $(VIEWS_DIR)/$(DESIGN).sdc $(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner)))
+.PHONY: views
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them.
-CI_STEPS := ci-checks ci-xreset ci-flow ci-early ci-floorplan
+CI_STEPS := ci-checks ci-xreset ci-flow ci-early ci-floorplan ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -126,7 +188,7 @@ ci:
 	test $$failed -eq 0
 
 ci-checks:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Detailed placement is the first stage whose supply check sees every cell in a row.
 ci-flow: detail
@@ -140,7 +202,15 @@ ci-floorplan: place
 	FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb PLACED_DB=$(BUILD)/place/$(DESIGN).odb CHECK_STAGE=place \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+ci-scan: scan-shift-detail
+
 .PHONY: $(CI_STEPS)
+
+# SCAN SHIFT
+# Shifts through every chain of a stage's database, in the order that the stitching wrote.
+SCAN_CHAINS := $(BUILD)/place/reports/scan_chains.txt
+scan-shift-%: $(BUILD)/%/$(DESIGN).odb
+	SCAN_SHIFT_OUT=$(BUILD)/scan_shift/$* scripts/scan_shift.sh $< $(SCAN_CHAINS)
 
 model:
 	model/murphi/run.sh
@@ -148,10 +218,26 @@ model:
 xreset:
 	scripts/xreset.sh
 
-signoff: $(BUILD)/$(lastword $(STAGES))/$(DESIGN).odb
+# SIGN-OFF
+# The whole sign-off run on the final database, then the project's own checks of what it does not measure.
+# Every step runs, and the last line counts them.
+SIGNOFF_STEPS := signoff-run scan-shift-final xreset clock-report-final check-floorplan-final check-power-sources
+signoff: views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(BUILD)/final/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
+clock-report-final: export SPEF := $(BUILD)/route/$(DESIGN).spef
+.PHONY: signoff-run
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/signoff-ci $(BUILD)/signoff-early $(foreach stage,$(STAGE_NAMES),$(BUILD)/$(stage))
+	rm -rf $(BUILD)/synth $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/scan_shift $(BUILD)/views $(foreach stage,$(STAGE_NAMES),$(BUILD)/$(stage))
 
 FORCE:
