@@ -6,6 +6,22 @@ set block [ord::get_db_block]
 set reports [file join $::env(REPORT_DIR) reports]
 file mkdir $reports
 
+# NET NAMES
+# The tree stage names each SRAM hold delay cell and its output net alike (sram_hold_N), which a Verilog
+# netlist cannot hold, so such nets take a suffix of their own.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "net ${name}_net exists already"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "net names: $renamed nets renamed apart from their cells"
+
 # FILLER CELLS
 # Plain fill only. The kit's decap cells break its Metal1 spacing rule once the wires are in place. No
 # metal density fill is added, because the sign-off DRC runs the kit's deck without its density rules.

@@ -21,6 +21,24 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# Scan ports in the functional mode, where scan_en is held low: chains 0 to 6 on clk_core and chain 7 on
+# clk_hk, with a quarter of each period outside the block
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.786]
+output_ns = [0.0, 1.786]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
