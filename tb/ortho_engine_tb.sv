@@ -259,6 +259,7 @@ module ortho_engine_tb;
       fail($sformatf("mismatch on %s: expected %0h seen %0h", name, expected, seen));
   endtask
 
+  // scan_out carries the chains once they are stitched, so only the functional outputs are compared
   always @(negedge clk_core) begin
     if (core_seen_reset) begin
       compare("fill_tready", 64'(model_fill_tready), 64'(fill_tready));
@@ -268,7 +269,6 @@ module ortho_engine_tb;
       compare("pix_tvalid", 64'(model_pix_tvalid), 64'(pix_tvalid));
       compare("pix_tdata", 64'(model_pix_tdata), 64'(pix_tdata));
       compare("pix_tlast", 64'(model_pix_tlast), 64'(pix_tlast));
-      compare("scan_out", 64'(model_scan_out), 64'(scan_out));
     end
   end
 

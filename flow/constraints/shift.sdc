@@ -67,6 +67,11 @@ set_input_delay {*}$core_reference -min 0.0 $core_inputs
 set_output_delay {*}$core_reference -max 10.0 $core_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_outputs
 
+# RESETS
+# The tester holds both resets inactive through the whole shift, so they never change near a clock edge
+# and only their delay is timed
+set_false_path -hold -from [get_ports {rst_core_n rst_hk_n}]
+
 # CLK_HK PORTS
 set hk_inputs [get_ports {rst_hk_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
 set hk_outputs [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
