@@ -190,7 +190,8 @@ report keepouts [expr {![llength $intruders]}] [expr {[llength $intruders] ? \
 
 # ECO HEADROOM
 # Synthesis keeps module names only on registers and wrapper cells, so each 40 um bin belongs to the
-# module with the most named cell area in it. The density of a module's area counts every cell in its bins.
+# module with the most named cell area in it. The density of a module's area counts every cell in its bins
+# but the filler cells of the final stage.
 set bin [expr {40 * $::dbu}]
 array set row_area {}
 foreach row [$block getRows] {
@@ -210,7 +211,7 @@ array set cell_area {}
 array set named_area {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  if {[$master isBlock] || ![$inst isPlaced] || [string match sg13g2_fill_* [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
