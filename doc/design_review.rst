@@ -49,12 +49,12 @@ Plan review
      - A loop margin measured at placement disappears after the tree, because clock gates' CLK pins are early.
      - serious
      - The gates' offset is modelled as latency before the tree, and the margin is held with propagated clocks after it.
-     - placed timing with gate latency (runs/place-2.rst to place-4.rst); post-tree timing of the loop (not yet run)
+     - placed timing with gate latency (runs/place-2.rst to place-6.rst); propagated clocks after the tree, +0.611 ns at a clock-gate enable (runs/cts-1.rst)
    * - R8
      - An early SRAM clock plus leaf spread uses 0.7 ns of the 0.6 ns skew budget.
      - serious
      - SRAM clock pins are balanced with the leaves. Input hold is fixed with delay cells in the pin channels.
-     - project skew script and hold at both corners, once the tree is built (not yet run)
+     - ``make clock-report-cts``, 0.543 ns skew with the SRAM clock pins among the sinks; hold at both corners after the tree (runs/cts-1.rst)
    * - R9
      - A core reset in mid-fill leaves the memory controller's queue running, and its remaining beats are stored as another line.
      - serious
@@ -69,12 +69,12 @@ Plan review
      - Scan shift through a reset synchronizer resets its domain.
      - serious
      - ``ore_reset_sync`` passes its pin through while scan_mode is high.
-     - scan shift simulation through every chain, once the chains are stitched (not yet run)
+     - ``make scan-shift-detail`` in CI, which shifts with scan_mode high through every chain, the reset synchronizers' flops included
    * - R12
      - The ECO's new flops find no clock leaf with room under the fanout limit of 8.
      - serious for the ECO
      - Clock leaves in the register and strip-manager areas drive at most six sinks.
-     - floorplan and scan target script (density in the ECO area now, clock-leaf sink caps once the tree is built); the ECO run's fanout check
+     - floorplan and scan target script (density in the ECO area, and 326 clock leaves there at six sinks or fewer after the tree, runs/cts-1.rst); the ECO run's fanout check
    * - R13
      - The SRAM clock-to-output was quoted as 5.50 ns, and the slow Liberty gives 5.57 ns.
      - minor

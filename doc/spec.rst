@@ -382,9 +382,9 @@ Every register is a scan flop. Eight chains are stitched by location after place
 Floorplan
 ---------
 
-The block is sized from its first full synthesis (LANES = 2, placement 2 in runs/). Standard cells after scan mapping take 736,547 um2 and the nine macros 659,980 um2 (eight strip banks of 596.48 by 118.78 um and the DEM bank of 784.48 by 118.78 um). At 52% starting utilization the core needs 2.686 mm2, which at 3:2 gives a core of 2,007 by 1,338 um. A margin of 15.4 um on each side makes the die 2,038 by 1,368 um. The floorplan script derives these numbers from the netlist at every run, so they follow the RTL.
+The block is sized from the netlist of the frozen RTL (commit 3706cf3, LANES = 2). Standard cells after scan mapping take 752,900 um2 and the nine macros 659,980 um2 (eight strip banks of 596.48 by 118.78 um and the DEM bank of 784.48 by 118.78 um). At 52% starting utilization the core needs 2.716 mm2, which at 3:2 gives a core of 2,018.40 by 1,345.68 um. A margin of about 15 um on each side, on the row and manufacturing grids, makes the die 2,049.12 by 1,375.92 um. The floorplan script derives these numbers from the netlist at every run, so they follow the RTL.
 
-* The strip banks form one column against the east edge, flush with the north edge. They stand as four pairs (banks k and k + 4), the upper bank R0 and the lower bank MX, so that both face a 70 um channel with their pins. The column is 8 x 118.78 + 4 x 70 = 1,230 um tall, which leaves 108 um below it for the pix\_ pins.
+* The strip banks form one column against the east edge, flush with the north edge. They stand as four pairs (banks k and k + 4), the upper bank R0 and the lower bank MX, so that both face a 70 um channel with their pins. The column is 8 x 118.78 + 4 x 70 = 1,230 um tall, which leaves 115 um below it for the pix\_ pins.
 * The DEM bank sits in the north-west corner at R0 with its pins facing south into the sequencer.
 * No macro is rotated, so their Metal2 pins stay on the vertical tracks.
 * Logic runs west to east below the DEM bank and beside the column, and the strip manager and resampler settle against the column's west face, level with its middle channels.

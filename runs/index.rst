@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run below has a short record in this folder. Timing is at the slow corner with placement parasitics and ideal clocks, with the clock gates' CLK pins modelled 0.35 ns early. Nothing has been routed yet, so hold, overflow and DRC are not measured.
+Each run below has a short record in this folder. Up to placement, timing is at the slow corner with placement parasitics and ideal clocks, with the clock gates' CLK pins modelled 0.35 ns early. From the clock tree on, clocks are propagated and hold is the worse of the slow and fast corners.
 
 =================  =====================  ==================  =========  ========  ============  ========  ========  ============
 run                RTL                    stage reached       WNS (ns)   TNS (ns)  hold          overflow  DRC       area (um2)
@@ -11,12 +11,23 @@ place-2            before 1178c16         detailed placement  -0.552     -13.8  
 place-3            06b7d8a (working)      global placement    -2.181     \-        not timed     \-        \-        \-
 place-4            06b7d8a                detailed placement  -0.484     -9.52     not timed     \-        \-        1,448,839
 place-5            6d51008                detailed placement  -0.559     -11.97    not timed     \-        \-        1,462,140
+place-6            3706cf3 (c9dcf14)      detailed placement  +0.080     0.000     not timed     \-        \-        1,426,939
+cts-1              3706cf3 (c9dcf14)      clock tree          +0.301     0.000     +0.050        \-        \-        1,512,739
+route-1            3706cf3 (c9dcf14)      global route        \-         \-        \-            1,012     \-        \-
+route-2            3706cf3 (c9dcf14)      global route        \-         \-        \-            7,108     \-        \-
+route-3            3706cf3 (c9dcf14)      detailed route      +0.214     0.000     +0.003        0         0         1,512,739
+signoff-1          3706cf3 (7b2e155)      sign-off            -0.177     -0.177    -0.004        0         0         1,512,739
 =================  =====================  ==================  =========  ========  ============  ========  ========  ============
 
-Area is the placed design area, standard cells and macros, as the flow reports it. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png.
+Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-3), and the routed layout is layout.png. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
 
 * place-1: first full netlist; the normalizer's operand decode fails (place-1.rst).
 * place-2: decode registered; the residency loop fails at the strip banks' A_MEN, which decides the registered hold (place-2.rst).
 * place-3: registered hold, compared with the combinational one on one flow; WNS from one net that repair left with a 2.39 ns slew (place-3.rst).
 * place-4: the CI flow on commit 06b7d8a; the MAC lanes' read select and the hold_q input fail (place-4.rst).
 * place-5: the CI flow on commit 6d51008; both fixed, and the unregistered lreq_ready port now sets WNS (place-5.rst).
+* place-6: the two-entry line request buffer and the scan chains; placement timing met (place-6.rst).
+* cts-1: trunk, balanced tree and repair at both corners; insertion 2.693 ns, skew 0.543 ns (cts-1.rst).
+* route-1, route-2: global route overflow from nets between the bank channels, and a failed region fix (route-1.rst).
+* route-3: smaller global reductions; no overflow, detailed route and antennas clean (route-1.rst, route-3.rst).
+* signoff-1: the whole sign-off run of the routed design, and a second run of five checks after the bench and shift-constraint fixes (signoff-1.rst).
