@@ -68,8 +68,9 @@ set_output_delay {*}$core_reference -max 10.0 $core_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_outputs
 
 # RESETS
-# The tester holds both resets inactive through the whole shift, so they never change near a clock edge
-# and only their delay is timed
+# The tester holds both resets inactive through the whole shift, so they never change near a clock edge.
+# Only their delay is bounded, as in the functional mode.
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_hk_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_hk_n}]
 
 # CLK_HK PORTS
