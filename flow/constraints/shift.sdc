@@ -67,12 +67,6 @@ set_input_delay {*}$core_reference -min 0.0 $core_inputs
 set_output_delay {*}$core_reference -max 10.0 $core_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_outputs
 
-# RESETS
-# The tester holds both resets inactive through the whole shift, so they never change near a clock edge.
-# Only their delay is bounded, as in the functional mode.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_hk_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_hk_n}]
-
 # CLK_HK PORTS
 set hk_inputs [get_ports {rst_hk_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
 set hk_outputs [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
