@@ -1,7 +1,7 @@
 Sign-off 1: the first whole run of the routed design
 ====================================================
 
-``signoff run signoff/ortho_engine.toml -j 8 --record`` on the routed and filled database of route-3 (RTL of 3706cf3, flow of 7b2e155), in both modes (func and shift) at the slow, typical and fast corners. A second run (sign-off 2, ``--only bench,gatesim,power,ir,slack``) followed on the same database with the bench and shift constraints of b3e9d92.
+``signoff run signoff/ortho_engine.toml -j 8 --record`` on the routed and filled database of route-3 (RTL of 3706cf3, flow of 7b2e155), in both modes (func and shift) at the slow, typical and fast corners. A second run (sign-off 2, ``--only bench,gatesim,power,ir,slack``) followed on the same database with the bench of b3e9d92, which no longer compares scan_out, and that commit's shift constraints. A third (sign-off 3, ``--only slack,constrained,exceptions``) tried the shift constraints of 13a0712.
 
 A first attempt of this run stopped every logic check at once: the netlist written from the database named each SRAM hold delay cell and its net alike (``ERROR: Failed to detect width for identifier \sram_hold_6418546``). The final stage now renames such nets, and the run below is on that database.
 
@@ -42,7 +42,7 @@ drc, lvs       see below
 Timing
 ------
 
-Worst slack in each mode and corner (run 1; run 2 differs only in the shift mode's removal checks, which b3e9d92 drops):
+Worst slack in each mode and corner (run 1):
 
 .. code-block:: text
 
@@ -58,7 +58,7 @@ Worst slack in each mode and corner (run 1; run 2 differs only in the shift mode
    shift fast   setup  4.480  u_regs.bus_addr[0]_reg/Q -> u_regs.read_core[2]_reg/D
    shift fast   hold  -0.004  u_strip.plan_slot[13]_reg/Q -> u_strip.g_bank[6].u_sram.u_macro/A_ADDR[7]
 
-Every clk_core register-to-register path meets the period at the slow corner. The setup miss is the register port's read multiplexer into ``read_core``, which crosses from clk_hk under a 7 ns bound and which the flow's repair left 0.18 ns short. The hold miss is 3.8 ps at one SRAM address pin. In the shift mode the tester holds both resets inactive, so the removal checks from the reset pins do not apply, and run 2 confirms that nothing else fails there.
+Every clk_core register-to-register path meets the period at the slow corner. The setup miss is the register port's read multiplexer into ``read_core``, which crosses from clk_hk under a 7 ns bound and which the flow's repair left 0.18 ns short. The hold miss is 3.8 ps at one SRAM address pin. In the shift mode the reset pins miss removal by 0.201 ns at the two reset-synchronizer flops. The tester holds both resets inactive through the shift, so we tried two ways of saying so. Cutting their hold alone (run 2) removes the misses but fails the constrained check, which wants a bound on an asynchronous input whose hold is cut. A 7 ns bound as in the functional mode (run 3) counts the 10 ns input budget of the shift mode and fails recovery at all 5,850 flops by up to 9.38 ns. The constraints are back to those of run 1, and the removal miss stands open.
 
 Electrical
 ----------

@@ -50,7 +50,7 @@ Closed:
 
 Open (each stands in signoff/pending):
 - Slew at the SRAM inputs: the SRAM hold delay cells drive the pins directly, and slew repair does not run after them.
-- Setup of the register port's read path into `read_core` (-0.177 ns against its 7 ns bound) and 3.8 ps of hold at one SRAM address pin.
+- Setup of the register port's read path into `read_core` (-0.177 ns against its 7 ns bound), 3.8 ps of hold at one SRAM address pin, and 0.201 ns of removal from rst_core_n in the shift mode.
 - Port buffers: 79 ports meet logic without a buffer.
 - Gate-level simulation from random start states: a register-port read at the end of the first reset differs.
 - The RTL match check: 265 MAC-lane registers differ where synthesis merged the two lanes' equal registers; the netlist equals the synthesised one.
