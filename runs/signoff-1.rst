@@ -36,7 +36,8 @@ electrical     fail                    SRAM input slew up to 2.08 ns against 0.5
 sdc            pass                    
 constrained    pass                    
 exceptions     pass                    
-drc, lvs       see below
+drc            not ended   \-          markers found, see below
+lvs            pass                    SRAMs as black boxes
 =============  ==========  ==========  ==================================================================
 
 Timing
@@ -93,3 +94,16 @@ Power and IR
 ------------
 
 Run 2 took the activity of the workload run (601.5 us) on the final netlist with extracted parasitics at the typical corner: 27.04 mW in all, of which 12.57 mW in the clock network, 6.71 mW sequential, 7.35 mW combinational and 0.42 mW in the SRAMs. The static drop with the 280 feed points a net at the chip's TopMetal2 crossings is 0.58% (6.96 mV), against 3%.
+
+DRC
+---
+
+The DRC check had not returned its verdict when this record was written, 40 minutes after it started. Its finished deck runs already hold markers (the check's own result files, front.lyrdb, back.lyrdb and wells.lyrdb):
+
+.. code-block:: text
+
+   back    2910 'M2.b'                        all inside the SRAM macros' outlines
+   wells    729 'NW.b1', 149 'NBL.d', 40 'NBL.c'   910 inside the SRAM outlines, 8 at their edges
+   front, extra1, extra2, extra4, extra5    no marker
+
+The eight markers at the edges lie in the 1 um gap between a macro (the DEM bank's east side, and strip banks 1 and 2 at their west side) and the standard cells beside it, where the cells' n-well meets the macro's. The keep-out around the macros must grow beyond the well spacing. The markers inside the outlines come from the kit's SRAM layouts as merged into the GDS; we have not yet run the deck on an SRAM alone to see whether it reports them there too.

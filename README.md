@@ -34,7 +34,7 @@ The layout figures come from one build of the RTL of 3706cf3 with the flow of co
 | signal layers | Metal1 to Metal5, TopMetal2 empty | sign-off routing passes with Metal5 as the top layer | signoff-1 |
 | electrical | Liberty and SDC limits | slew at SRAM inputs up to 2.08 ns against 0.595 ns (160 pins at the slow corner) | signoff-1 |
 | static IR drop | 3% per rail | 0.58% (6.96 mV) at 27.04 mW on the workload, fed at the chip's TopMetal2 crossings | signoff-1 (run 2) |
-| DRC, LVS | clean | LVS passes (SRAMs as black boxes); DRC see signoff-1 | signoff-1 |
+| DRC, LVS | clean | LVS passes (SRAMs as black boxes); the DRC run had not ended, and its finished parts show markers inside the SRAM outlines and 8 at macro edges | signoff-1 |
 
 ## Status
 
@@ -54,7 +54,7 @@ Open (each stands in signoff/pending):
 - Port buffers: 79 ports meet logic without a buffer.
 - Gate-level simulation from random start states: a register-port read at the end of the first reset differs.
 - The RTL match check: 265 MAC-lane registers differ where synthesis merged the two lanes' equal registers; the netlist equals the synthesised one.
-- The checks of signoff-1 that had not ended when this was written, as listed there.
+- DRC: markers inside the kit's SRAM outlines and eight in the 1 um gap between macros and cells; the DRC check itself had not ended when this was written.
 - `make signoff` has not been run from a clean checkout; the figures come from a build of the committed scripts.
 - Two surviving mutants, and the locked planned size of 64,000 cells against the requirements' about 32,000.
 
