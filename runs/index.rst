@@ -16,7 +16,7 @@ cts-1              3706cf3 (c9dcf14)      clock tree          +0.301     0.000  
 route-1            3706cf3 (c9dcf14)      global route        \-         \-        \-            1,012     \-        \-
 route-2            3706cf3 (c9dcf14)      global route        \-         \-        \-            7,108     \-        \-
 route-3            3706cf3 (c9dcf14)      detailed route      +0.214     0.000     +0.003        0         0         1,512,739
-signoff-1          3706cf3 (7b2e155)      sign-off            -0.177     -0.177    -0.004        0         0         1,512,739
+signoff-1          3706cf3 (7b2e155)      sign-off            -0.177     -0.177    -0.201        0         336       1,512,739
 =================  =====================  ==================  =========  ========  ============  ========  ========  ============
 
 Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-3), and the routed layout is layout.png. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
@@ -30,4 +30,4 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * cts-1: trunk, balanced tree and repair at both corners; insertion 2.693 ns, skew 0.543 ns (cts-1.rst).
 * route-1, route-2: global route overflow from nets between the bank channels, and a failed region fix (route-1.rst).
 * route-3: smaller global reductions; no overflow, detailed route and antennas clean (route-1.rst, route-3.rst).
-* signoff-1: the whole sign-off run of the routed design, and a second run of five checks after the bench and shift-constraint fixes (signoff-1.rst).
+* signoff-1: the whole sign-off run of the routed design, and two runs of a few checks after the bench fix and two shift-constraint attempts (signoff-1.rst). Its figures are in signoff.csv, which ``signoff run --record`` writes.

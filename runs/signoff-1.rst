@@ -36,7 +36,7 @@ electrical     fail                    SRAM input slew up to 2.08 ns against 0.5
 sdc            pass                    
 constrained    pass                    
 exceptions     pass                    
-drc            not ended   \-          markers found, see below
+drc            fail                    NW.b1, NBL.c and NBL.d at the macro edges
 lvs            pass                    SRAMs as black boxes
 =============  ==========  ==========  ==================================================================
 
@@ -98,12 +98,16 @@ Run 2 took the activity of the workload run (601.5 us) on the final netlist with
 DRC
 ---
 
-The DRC check had not returned its verdict when this record was written, 40 minutes after it started. Its finished deck runs already hold markers (the check's own result files, front.lyrdb, back.lyrdb and wells.lyrdb):
+The DRC check ended after 3,422 s and fails three rules, all where a macro meets the standard cells:
 
 .. code-block:: text
 
-   back    2910 'M2.b'                        all inside the SRAM macros' outlines
-   wells    729 'NW.b1', 149 'NBL.d', 40 'NBL.c'   910 inside the SRAM outlines, 8 at their edges
-   front, extra1, extra2, extra4, extra5    no marker
+   fail rule/NBL.c: 40 of '5.3.NBL.c : Min. PWell width between nBuLay regions (different net) is 3.2 um' at (800.36, 1280.21) ...
+   fail rule/NBL.d: 149 of '5.3.NBL.d : Min. PWell width between nBuLay and NWell (different net) is 2.2 um' at (1436.84, 744.66) ...
+   fail rule/NW.b1: 147 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (1436.84, 744.66) ...
+   note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+   note: density was not checked
 
-The eight markers at the edges lie in the 1 um gap between a macro (the DEM bank's east side, and strip banks 1 and 2 at their west side) and the standard cells beside it, where the cells' n-well meets the macro's. The keep-out around the macros must grow beyond the well spacing. The markers inside the outlines come from the kit's SRAM layouts as merged into the GDS; we have not yet run the deck on an SRAM alone to see whether it reports them there too.
+The markers lie on the west face of the bank column (x = 1436.84), the DEM bank's east side (x = 800.36) and the channel edges, where the cells' n-wells stand 1 um from the macros' wells and buried n-layer. The keep-out around each macro must be at least 3.2 um, which is a floorplan change. The check reads the SRAMs as black boxes; the deck's own run files also hold 3,820 markers inside their outlines, which the check leaves out.
+
+The run wrote its figures to runs/signoff.csv (``--record``), for the record check of later runs.

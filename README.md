@@ -17,7 +17,7 @@ The layout figures come from one build of the RTL of 3706cf3 with the flow of co
 | target | specification | measured | where |
 | --- | --- | --- | --- |
 | clk_core period | 7.143 ns (140 MHz), 0.2 ns setup uncertainty, 5% OCV | sign-off: one endpoint misses setup by 0.177 ns at the slow corner (a register-port crossing bounded at 7 ns); every clk_core register path meets it | signoff-1 |
-| hold, both corners | no violation | sign-off: one SRAM address pin misses by 3.8 ps at the fast corner | signoff-1 |
+| hold, both corners | no violation | sign-off: one SRAM address pin misses by 3.8 ps at the fast corner; reset removal misses by 0.201 ns in the shift mode | signoff-1 |
 | placed timing | about -0.36 ns before the tree | +0.080 ns after detailed placement | place-6 |
 | residency loop | 0.5 ns of slack to every SRAM and clock-gate enable | +1.396 ns placed, +0.611 ns after the tree | place-6, cts-1 |
 | clk_core insertion, skew | 2.7 ns, 0.6 ns at the slow corner | 2.236 ns, 0.565 ns on the routed database (`make clock-report-final`) | route-3 |
@@ -34,7 +34,7 @@ The layout figures come from one build of the RTL of 3706cf3 with the flow of co
 | signal layers | Metal1 to Metal5, TopMetal2 empty | sign-off routing passes with Metal5 as the top layer | signoff-1 |
 | electrical | Liberty and SDC limits | slew at SRAM inputs up to 2.08 ns against 0.595 ns (160 pins at the slow corner) | signoff-1 |
 | static IR drop | 3% per rail | 0.58% (6.96 mV) at 27.04 mW on the workload, fed at the chip's TopMetal2 crossings | signoff-1 (run 2) |
-| DRC, LVS | clean | LVS passes (SRAMs as black boxes); the DRC run had not ended, and its finished parts show markers inside the SRAM outlines and 8 at macro edges | signoff-1 |
+| DRC, LVS | clean | LVS passes (SRAMs as black boxes); DRC fails 336 well markers at the macro edges, where the 1 um keep-out is under the 3.2 um the rules need | signoff-1 |
 
 ## Status
 
@@ -54,7 +54,7 @@ Open (each stands in signoff/pending):
 - Port buffers: 79 ports meet logic without a buffer.
 - Gate-level simulation from random start states: a register-port read at the end of the first reset differs.
 - The RTL match check: 265 MAC-lane registers differ where synthesis merged the two lanes' equal registers; the netlist equals the synthesised one.
-- DRC: markers inside the kit's SRAM outlines and eight in the 1 um gap between macros and cells; the DRC check itself had not ended when this was written.
+- DRC: well markers (NW.b1, NBL.c, NBL.d) where cells stand 1 um from the macros; the macro keep-out must grow to at least 3.2 um.
 - `make signoff` has not been run from a clean checkout; the figures come from a build of the committed scripts.
 - Two surviving mutants, and the locked planned size of 64,000 cells against the requirements' about 32,000.
 
