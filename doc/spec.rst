@@ -387,6 +387,7 @@ The block is sized from the netlist of the frozen RTL (commit 3706cf3, LANES = 2
 * The strip banks form one column against the east edge, flush with the north edge. They stand as four pairs (banks k and k + 4), the upper bank R0 and the lower bank MX, so that both face a 70 um channel with their pins. The column is 8 x 118.78 + 4 x 70 = 1,230 um tall, which leaves 115 um below it for the pix\_ pins.
 * The DEM bank sits in the north-west corner at R0 with its pins facing south into the sequencer.
 * No macro is rotated, so their Metal2 pins stay on the vertical tracks.
+* Rows stop 4 um short of every macro. The kit's well rules (NW.b1, NBL.c, NBL.d) want up to 3.2 um of p-well between the cells' n-wells and a macro's buried n-layer, which reaches the macro's outline.
 * Logic runs west to east below the DEM bank and beside the column, and the strip manager and resampler settle against the column's west face, level with its middle channels.
 * Pins: dem\_ on the west edge below the DEM bank, fill\_ and lreq\_ on the north edge just west of the column, pix\_ on the east edge below the column, reg\_, clk_hk, the resets and scan\_ on the south edge, and clk_core at the south-west corner.
 * For the ECO, global placement runs at a density of 0.50, and 76 spare-cell groups stand on a 150 um pitch.

@@ -31,6 +31,7 @@ proc flow_open {} {
 # the stage, because a pattern that matches nothing only warns in OpenSTA.
 proc flow_read_sdc {} {
   set ::scan_free 1
+  set ::crossing_margin 0.5
   if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
   }

@@ -58,5 +58,6 @@ foreach inst [concat [dict values $strip_banks] $dem_banks] {
 }
 
 # KEEP-OUTS
-# Rows are removed under every macro and within 1 um of it, so no cell sits against a pin row.
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+# Rows are removed under every macro and within 4 um of it. The cells' n-wells must stand 3.2 um from a
+# macro's buried n-layer (rules NW.b1, NBL.c and NBL.d), which lies at its outline.
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0

@@ -116,6 +116,10 @@ foreach net $tie_nets {
 }
 puts "spares: $groups groups at a [format %.0f $spare_pitch] um pitch"
 
+# PORT BUFFERS
+# Ports are buffered once the chains are stitched, so that the scan ports get theirs too.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

@@ -145,8 +145,8 @@ set corner [expr {abs([$box xMin] - [$core xMin]) <= $tolerance && abs([$box yMa
 report dem_bank [expr {$corner && [$dem getOrient] eq "R0"}] "[$dem getOrient] at [box_text $box]"
 
 # KEEP-OUTS
-# No row and no standard cell within 1 um of a macro.
-set halo [expr {round(1.0 * $::dbu)}]
+# No row and no standard cell within 4 um of a macro.
+set halo [expr {round(4.0 * $::dbu)}]
 set intruders {}
 foreach inst [concat [dict values $strip_banks] $dem_banks] {
   set box [$inst getBBox]
@@ -186,7 +186,7 @@ foreach inst [$block getInsts] {
 }
 set cleared [expr {$floating ? "rows and legalized cells ($floating cells not yet in rows)" : "rows and cells"}]
 report keepouts [expr {![llength $intruders]}] [expr {[llength $intruders] ? \
-  "[llength $intruders] intrusions, first: [lindex $intruders 0]" : "1 um around every macro clear of $cleared"}]
+  "[llength $intruders] intrusions, first: [lindex $intruders 0]" : "4 um around every macro clear of $cleared"}]
 
 # ECO HEADROOM
 # Synthesis keeps module names only on registers and wrapper cells, so each 40 um bin belongs to the

@@ -4,6 +4,9 @@ if {![info exists ::clock_tree_built]} {
 if {![info exists ::scan_free]} {
   set ::scan_free 0
 }
+if {![info exists ::crossing_margin]} {
+  set ::crossing_margin 0.0
+}
 
 # CLOCKS
 set core_period 7.1428
@@ -54,6 +57,9 @@ set acknowledge [get_cells u_regs.ack_core_reg]
 set acknowledge_sync [get_cells u_regs.u_ack_sync.meta_reg]
 set bus_registers [get_cells {u_regs.bus_we_reg u_regs.bus_addr[*]_reg u_regs.bus_wdata[*]_reg}]
 set read_data [get_cells {u_regs.read_core[*]_reg}]
+# The flow tightens the data bounds by a margin, because the read multiplexer's long nets lost 0.53 ns
+# from the tree stage to sign-off in the first full pass. Sign-off reads them at 7 ns.
+set data_bound [expr {7.0 - $::crossing_margin}]
 
 # The request enters clk_core through a two-flop synchronizer, so only its delay into the first stage is bounded.
 set_max_delay 7.0 -ignore_clock_latency -from $request -to $request_sync
@@ -65,12 +71,12 @@ set_max_delay 7.0 -ignore_clock_latency -from $acknowledge -to $acknowledge_sync
 set_false_path -hold -from $acknowledge -to $acknowledge_sync
 # Address, write flag and write data are stable from the request until the acknowledge has fallen, so they are
 # only bounded to arrive before the synchronized request.
-set_max_delay 7.0 -ignore_clock_latency -from $bus_registers -to [get_clocks clk_core]
+set_max_delay $data_bound -ignore_clock_latency -from $bus_registers -to [get_clocks clk_core]
 # Bus registers are stable whenever clk_core samples them
 set_false_path -hold -from $bus_registers -to [get_clocks clk_core]
 # Read data is stable from the core access until the acknowledge has fallen, so it is only bounded to arrive
 # before the synchronized acknowledge.
-set_max_delay 7.0 -ignore_clock_latency -from $read_data -to [get_clocks clk_hk]
+set_max_delay $data_bound -ignore_clock_latency -from $read_data -to [get_clocks clk_hk]
 # Read data is stable whenever clk_hk samples it
 set_false_path -hold -from $read_data -to [get_clocks clk_hk]
 
