@@ -33,7 +33,7 @@ reg_we             in     1       clk_hk    S       write when high
 reg_addr           in     8       clk_hk    S       word address
 reg_wdata          in     32      clk_hk    S       write data
 reg_ack            out    1       clk_hk    S       register acknowledge (four-phase)
-reg_rdata          out    32      clk_hk    S       read data, valid while reg_ack is high
+reg_rdata          out    32      clk_hk    S       read data, valid while reg_ack is high after a read
 scan_en            in     1       \-        S       scan shift enable
 scan_mode          in     1       \-        S       scan test mode, bypasses the reset synchronizers
 scan_in            in     8       \-        S       scan chain inputs
@@ -49,7 +49,7 @@ Port budgets in the functional mode (input and output delay against the mean clo
 Register handshake
 ------------------
 
-A transfer starts when reg_req rises with reg_addr, reg_we and reg_wdata stable. They must stay stable until reg_ack rises. reg_ack rises when the access has been made in the clk_core domain, with reg_rdata valid for a read. reg_req may then fall, and reg_ack falls after it. A new transfer may start once reg_ack is low. A transfer takes about four clk_hk cycles and three clk_core cycles each way.
+A transfer starts when reg_req rises with reg_addr, reg_we and reg_wdata stable. They must stay stable until reg_ack rises. reg_ack rises when the access has been made in the clk_core domain, with reg_rdata valid for a read. At a write's acknowledge reg_rdata still shows the last read's data, which is undefined until the first read after power-on, because the core's read data register has no reset. reg_req may then fall, and reg_ack falls after it. A new transfer may start once reg_ack is low. A transfer takes about four clk_hk cycles and three clk_core cycles each way.
 
 Register map
 ------------

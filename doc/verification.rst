@@ -1,7 +1,7 @@
 Njombe-ORE verification
 =======================
 
-The top-level testbench ``ortho_engine_tb`` drives ``ortho_engine`` (instance ``dut``) and the cycle-exact reference model ``ore_model`` (instance ``ref_model``) from the same inputs. Every clk_core output of the two is compared at every falling edge of clk_core, and reg_ack at every falling edge of clk_hk, with reg_rdata compared while reg_ack is high. The first difference ends the run with ``BENCH FAIL``, the cycle, the signal and both values. Comparison starts once each reset has been seen low at a clock edge, so no output is judged before reset has acted.
+The top-level testbench ``ortho_engine_tb`` drives ``ortho_engine`` (instance ``dut``) and the cycle-exact reference model ``ore_model`` (instance ``ref_model``) from the same inputs. Every clk_core output of the two is compared at every falling edge of clk_core, and reg_ack at every falling edge of clk_hk, with reg_rdata compared while reg_ack is high for a read, and for a write once a read has been acknowledged since power-on. The first difference ends the run with ``BENCH FAIL``, the cycle, the signal and both values. Comparison starts once each reset has been seen low at a clock edge, so no output is judged before reset has acted.
 
 The model is used for nothing else. The stream models and the checks below were written from the specification and the interface specification alone, so a fault shared by the model and the RTL is still caught by them where it changes a count, a frame or a register value.
 

@@ -27,6 +27,11 @@ setattr -unset init
 yosys proc
 setattr -set register_output 1 t:\$*dff* %co:+\[Q\] w:* %i
 
+# Registers are kept apart until they are mapped. opt_merge would otherwise fold equal registers into one
+# (the pipeline tags of the two MAC lanes, cell_x_q[0] and cell_y_q[0]), and the RTL's copy would then have
+# no partner in the register-by-register comparison with the RTL.
+setattr -set keep 1 t:\$*dff*
+
 # GENERIC SYNTHESIS
 set synth_args [list -top $design -flatten -booth -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
@@ -39,6 +44,7 @@ splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # SCAN FLOPS
+setattr -unset keep t:\$_*DFF*
 # The kit has no plain flop without a reset pin, and a set is built from a reset with inverters on D and Q.
 dfflegalize -cell \$_DFF_PN0_ 01 -cell \$_DFF_P_ 01
 techmap -map [file join [file dirname [info script]] scan_map.v]

@@ -272,11 +272,21 @@ module ortho_engine_tb;
     end
   end
 
+  // The read-data register has no reset and is loaded by reads only, so reg_rdata at the
+  // acknowledge of a write is compared only once a read has been acknowledged since power-on.
+  logic        request_read = 1'b0;
+  logic        read_made = 1'b0;
+
+  always @(posedge reg_req)
+    request_read = !reg_we;
+
   always @(negedge clk_hk) begin
     if (hk_seen_reset) begin
       compare("reg_ack", 64'(model_reg_ack), 64'(reg_ack));
-      if (reg_ack)
+      if (reg_ack && (read_made || request_read))
         compare("reg_rdata", 64'(model_reg_rdata), 64'(reg_rdata));
+      if (reg_ack && request_read)
+        read_made = 1'b1;
     end
   end
 
