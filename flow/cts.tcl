@@ -495,46 +495,147 @@ close $channel
 report_timing_summary [file join $reports timing_before_repair.rpt]
 
 # DESIGN REPAIR
-repair_design
+# The margins cover nets that routing makes longer than their estimate.
+repair_design -slew_margin 20 -cap_margin 20
 
 # SETUP REPAIR
-# A margin of 0.3 ns covers what routing takes, and it also gives the fill's enable paths into the banks
-# the 0.5 ns that the residency loop must keep for the eviction guard.
+# A margin of 0.3 ns covers what routing takes. The residency loop must keep 0.5 ns for the eviction guard,
+# so the strip banks and the pipeline's clock gates take 0.2 ns more setup uncertainty at their clock pins
+# while the stage repairs. Moving the gates to their registers had left a weak enable driver on a long
+# wire at 0.329 ns.
+set loop_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist" *] \
+  -filter "name == A_CLK"]
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  if {![string match u_regs.* [get_full_name $gate]] && ![string match u_coef_file.* [get_full_name $gate]]} {
+    lappend loop_clock_pins [get_pins -of_objects $gate -filter "name == CLK"]
+  }
+}
+set_clock_uncertainty -setup 0.4 $loop_clock_pins
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
+unset_clock_uncertainty -setup $loop_clock_pins
+
+# SRAM INPUT BUFFERS
+# No wire crosses a strip bank, so a net from one channel to another is routed round the column at about
+# three times its estimated length, and its SRAM pins saw up to 2.1 ns of slew against 0.595 ns. Each SRAM
+# input on such a net, or slow already by the estimate, gets a buffer at its pin, so that the long wire only
+# has to meet a standard cell's limit. A small buffer that drives the detour is sized up as well.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] + 2 * $dbu}] [expr {[$box yMin] + 2 * $dbu}] \
+      [expr {[$box xMax] - 2 * $dbu}] [expr {[$box yMax] - 2 * $dbu}]]
+  }
+}
+proc crosses_macro {net} {
+  global macro_boxes
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set x_low [expr {min($x, $driver_x)}]
+    set x_high [expr {max($x, $driver_x)}]
+    set y_low [expr {min($y, $driver_y)}]
+    set y_high [expr {max($y, $driver_y)}]
+    foreach box $macro_boxes {
+      lassign $box box_x_low box_y_low box_x_high box_y_high
+      if {$x_low < $box_x_high && $box_x_low < $x_high && $y_low < $box_y_high && $box_y_low < $y_high} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filter "direction == input"]
+set pin_buffers 0
+set resized 0
+foreach pin $sram_pins {
+  if {[get_property $pin is_clock]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set driver_master [[$driver getMaster] getName]
+  if {[string match sg13g2_tie* $driver_master]} {
+    continue
+  }
+  set detour [crosses_macro $net]
+  if {!$detour && [get_property $pin slew_max] < 0.35} {
+    continue
+  }
+  if {$detour && $driver_master in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [$driver getName] sg13g2_buf_4
+    incr resized
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name sram_input_$pin_buffers -net_name sram_input_$pin_buffers
+  incr pin_buffers
+}
+estimate_parasitics -placement
+puts "sram inputs: $pin_buffers buffers at pins, $resized drivers of routes round a bank sized up"
 
 # SRAM INPUT HOLD
 # The SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner. Each input that misses gets delay cells
 # at its pin, in the channel, one a round, rather than buffers spread along its paths by hold repair. A
-# delay cell takes about 0.7 ns at the slow corner, so inputs with less than 1 ns of setup slack, the
-# enables among them, are left to hold repair, which keeps their setup.
-set hold_margin 0.05
-set macro_inputs {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*" *] -filter "direction == input"] {
-  if {![get_property $pin is_clock] && [get_property $pin slack_max] > 1.0} {
-    lappend macro_inputs $pin
-  }
-}
+# dlygate4sd3_1 takes about 0.7 ns at the slow corner and goes on inputs with more than 1 ns of setup slack,
+# and the 0.28 ns dlygate4sd1_1 on those with 0.6 to 1 ns, so that 0.3 ns of setup slack is left. These pins
+# lost up to 0.12 ns of hold at the fast corner from this estimate to the extracted routing.
+# Elsewhere the margin of 0.12 ns covers the port paths. Their budgets hang on a register chosen by its mean
+# arrival, and that choice differs when each corner is timed alone, as sign-off does, which took 0.08 ns
+# from an input's hold at the fast corner.
+set hold_margin 0.12
+set sram_hold_margin 0.15
 set delay_cells 0
 for {set round 0} {$round < 3} {incr round} {
   set short {}
-  foreach pin $macro_inputs {
+  foreach pin $sram_pins {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
     set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < $hold_margin} {
-      lappend short $pin
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $sram_hold_margin || ![string is double -strict $setup]} {
+      continue
+    }
+    if {$setup > 1.0} {
+      lappend short [list $pin sg13g2_dlygate4sd3_1]
+    } elseif {$setup > 0.6} {
+      lappend short [list $pin sg13g2_dlygate4sd1_1]
     }
   }
   if {![llength $short]} {
     break
   }
-  foreach pin $short {
+  foreach item $short {
+    lassign $item pin cell
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name sram_hold_$delay_cells -net_name sram_hold_$delay_cells
     incr delay_cells
   }
   estimate_parasitics -placement
 }
-puts "sram hold: $delay_cells delay cells on [llength $macro_inputs] inputs with setup to spare"
+puts "sram hold: $delay_cells delay cells"
+
+# DESIGN REPAIR AFTER DELAY CELLS
+# The delay cells are held while the nets around them are repaired, so that none is resized into a buffer.
+set delay_instances [get_cells -quiet sram_hold_*]
+if {[llength $delay_instances]} {
+  set_dont_touch $delay_instances
+}
+repair_design -slew_margin 20 -cap_margin 20
+if {[llength $delay_instances]} {
+  unset_dont_touch $delay_instances
+}
 
 # HOLD REPAIR
 repair_timing -hold -hold_margin $hold_margin
@@ -575,5 +676,58 @@ tee -file [file join $reports area.rpt] {report_design_area}
 
 flow_check_macros
 flow_check_constraints
+
+# SHIFT MODE RESET REMOVAL
+# In shift the synchronizers pass rst_core_n and rst_hk_n straight through, and the ports are timed from
+# the mean clock arrival, so the synchronizer flops, which a port reaches directly, missed removal by up to
+# 0.23 ns. The functional constraints cut hold from the resets, so the shift constraints are read for this
+# step, after the functional hold exceptions on the resets are taken off. It comes last because OpenSTA
+# can't take back an input delay with a reference pin. Each miss gets a delay cell at its pins, one a round.
+set reset_ports [get_ports {rst_core_n rst_hk_n}]
+set removal_margin 0.1
+unset_path_exceptions -hold -from [get_ports rst_core_n]
+unset_path_exceptions -hold -from [get_ports rst_hk_n]
+read_sdc $::env(SHIFT_SDC)
+estimate_parasitics -placement
+set reset_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set groups [dict create]
+  foreach path [find_timing_paths -from $reset_ports -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max $removal_margin] {
+    set pin [get_property $path endpoint]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend groups [$net getName] $pin
+  }
+  if {![dict size $groups]} {
+    break
+  }
+  dict for {name pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name reset_hold_$reset_cells -net_name reset_hold_$reset_cells
+    incr reset_cells
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+flow_check_placement
+global_connect
+estimate_parasitics -placement
+
+set worst_removal [lindex [find_timing_paths -from $reset_ports -path_delay min -sort_by_slack] 0]
+if {$worst_removal eq ""} {
+  error "shift mode: no removal check from the reset ports"
+}
+puts [format "shift removal: %d delay cells, worst slack %.3f ns at %s" $reset_cells [get_property $worst_removal slack] \
+  [get_full_name [get_property $worst_removal endpoint]]]
+
 flow_check_supplies
 flow_save
