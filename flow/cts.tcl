@@ -577,7 +577,7 @@ foreach pin $sram_pins {
   }
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-    -buffer_name sram_input_$pin_buffers -net_name sram_input_$pin_buffers
+    -buffer_name sram_input_$pin_buffers -net_name sram_input_net_$pin_buffers
   incr pin_buffers
 }
 estimate_parasitics -placement
@@ -619,7 +619,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign $item pin cell
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-      -buffer_name sram_hold_$delay_cells -net_name sram_hold_$delay_cells
+      -buffer_name sram_hold_$delay_cells -net_name sram_hold_net_$delay_cells
     incr delay_cells
   }
   estimate_parasitics -placement
@@ -712,7 +712,7 @@ for {set round 0} {$round < 3} {incr round} {
     set count [llength $pins]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
       -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-      -buffer_name reset_hold_$reset_cells -net_name reset_hold_$reset_cells
+      -buffer_name reset_hold_$reset_cells -net_name reset_hold_net_$reset_cells
     incr reset_cells
   }
   estimate_parasitics -placement

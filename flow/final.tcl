@@ -7,8 +7,7 @@ set reports [file join $::env(REPORT_DIR) reports]
 file mkdir $reports
 
 # NET NAMES
-# The tree stage names each SRAM hold delay cell and its output net alike (sram_hold_N), which a Verilog
-# netlist cannot hold, so such nets take a suffix of their own.
+# A Verilog netlist cannot hold a net and a cell of the same name, so such a net takes a suffix.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
