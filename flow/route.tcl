@@ -158,6 +158,28 @@ if {$overflow > 0} {
     see %s and the congestion picture" $overflow $x_min $y_min $x_max $y_max {*}$worst $congestion_report]
 }
 
+# REPAIR AT GLOBAL ROUTE
+# A net between two bank channels is routed round the column at several times its placed length. One such
+# net had 2.3 ns of slew once routed, and its path missed setup by 0.87 ns. Slew, capacitance and setup
+# are repaired on the global route's parasitics, which read setup about 0.3 ns worse than extraction,
+# and the nets that repair and legalization change are routed again. Hold is left to the tree stage's
+# margins, since its repair here legalizes at every step and took minutes for each.
+estimate_parasitics -global_routing
+report_timing_both_corners before_repair
+set start [clock seconds]
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+flow_check_placement
+global_connect
+puts "repair at global route: [expr {[clock seconds] - $start}] s"
+
 # ANTENNA REPAIR
 # Diodes that the repair adds need their supplies connected like every other cell.
 set start [clock seconds]
