@@ -78,13 +78,14 @@ cell-count:
 # LAYOUT STAGES
 # Each stage reads IN_DB and writes OUT_DB in build/<stage>/. A stage exists while its script does, and the
 # chain ends at the first stage that has none.
-STAGE_NAMES := floorplan pdn place detail cts route final
+STAGE_NAMES := floorplan pdn place detail cts route eco final
 floorplan_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 pdn_SCRIPTS := flow/pdn.tcl
 place_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 detail_SCRIPTS := flow/detail_place.tcl
 cts_SCRIPTS := flow/cts.tcl
 route_SCRIPTS := flow/route.tcl
+eco_SCRIPTS := flow/eco.tcl
 final_SCRIPTS := flow/final.tcl
 
 stage_script = $(firstword $($(1)_SCRIPTS))
@@ -234,7 +235,7 @@ signoff: views
 signoff-run: $(BUILD)/final/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-clock-report-final: export SPEF := $(BUILD)/route/$(DESIGN).spef
+clock-report-final: export SPEF := $(BUILD)/eco/after_slow.spef
 .PHONY: signoff-run
 
 clean:
