@@ -159,8 +159,11 @@ set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
 puts "repair design: [expr {[clock seconds] - $start}] s"
 
+# A resized driver's net falls back to the global route estimate, which misses the router's detours round
+# the bank column. With a margin of 0.05 ns the repair read +0.152 ns and the routed result was -0.294 ns,
+# so the setup margin is 0.5 ns.
 set start [clock seconds]
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.5 -repair_tns 100
 puts "setup repair: [expr {[clock seconds] - $start}] s"
 
 set start [clock seconds]
@@ -241,8 +244,12 @@ puts "changed cells: [expr {$added + $resized + $moved + $rewired + $removed}] (
 foreach name $reroute_nets {
   set net [$block findNet $name]
   set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch $held
   lappend touched_nets $name
 }
 
