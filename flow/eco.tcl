@@ -246,9 +246,12 @@ foreach name $reroute_nets {
   set iterm [lindex [$net getITerms] 0]
   set inst [$iterm getInst]
   set held [$inst isDoNotTouch]
+  set net_held [$net isDoNotTouch]
   $inst setDoNotTouch 0
+  $net setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $net setDoNotTouch $net_held
   $inst setDoNotTouch $held
   lappend touched_nets $name
 }
