@@ -25,4 +25,4 @@ area (um2)                              1,515,359                 1,541,682
 
 Clock tree 3 took 835 s at four threads and added 1,436 hold cells, against 355. The residency loop stayed 0.17 ns short of its 0.5 ns in both runs. Its worst path ends at the capture gate of bank 3, where a sg13g2_nor3_1 drives 84 fF to a gate that the stage had moved to the middle of its registers (1.67 ns of slew), and the setup repair left it alone because it met the 0.3 ns repair margin. Commit a5269c7 therefore gives the strip banks' and pipeline gates' clock pins 0.2 ns more setup uncertainty while the stage repairs. That step was first run in the release build.
 
-Neither database was routed.
+Clock tree 2 was routed in route-4; clock tree 3 was not routed.

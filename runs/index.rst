@@ -17,6 +17,15 @@ route-1            3706cf3 (c9dcf14)      global route        \-         \-     
 route-2            3706cf3 (c9dcf14)      global route        \-         \-        \-            7,108     \-        \-
 route-3            3706cf3 (c9dcf14)      detailed route      +0.214     0.000     +0.003        0         0         1,512,739
 signoff-1          3706cf3 (7b2e155)      sign-off            -0.177     -0.177    -0.201        0         336       1,512,739
+place-7            3706cf3 (4dcd2ce)      detailed placement  -0.165     -0.483    not timed     \-        \-        1,429,427
+cts-2              3706cf3 (4dcd2ce)      clock tree          +0.292     0.000     +0.048        \-        \-        1,515,359
+cts-3              3706cf3 (a5269c7)      clock tree          +0.269     0.000     +0.120        \-        \-        1,541,682
+route-4            3706cf3 (4dcd2ce)      detailed route      -0.873     -37.138   -0.064        0         0         \-
+place-8            3706cf3 (c21e89f)      detailed placement  -0.224     -0.950    not timed     \-        \-        1,432,304
+cts-4              3706cf3 (c21e89f)      clock tree          +0.242     0.000     +0.120        \-        \-        1,540,789
+route-5            3706cf3 (d02c6f2)      detailed route      -0.400     -2.468    +0.003        0         0         \-
+signoff-4          3706cf3 (d02c6f2)      sign-off            -0.848     -10.21    +0.028        0         0         \-
+eco-1              3706cf3 (328c0c5)      ECO, routed         +0.277     0.000     +0.050        \-        0         \-
 =================  =====================  ==================  =========  ========  ============  ========  ========  ============
 
 Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-3), and the routed layout is layout.png. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
@@ -31,3 +40,9 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * route-1, route-2: global route overflow from nets between the bank channels, and a failed region fix (route-1.rst).
 * route-3: smaller global reductions; no overflow, detailed route and antennas clean (route-1.rst, route-3.rst).
 * signoff-1: the whole sign-off run of the routed design, and two runs of a few checks after the bench fix and two shift-constraint attempts (signoff-1.rst). Its figures are in signoff.csv, which ``signoff run --record`` writes.
+* place-7, cts-2, cts-3, route-4: the 4 um keep-out and port buffers, the tree stage's SRAM pin buffers and margins, and a net routed round the bank column (place-7.rst, cts-2.rst, route-4.rst).
+* place-8, cts-4, route-5: release build 1 from a clean clone, with repair at global route (route-5.rst).
+* signoff-4: the whole ``make signoff`` of release build 1; DRC, gatesim and rtl clean (signoff-4.rst).
+* eco-1: repair on the routed database with sign-off's corner parasitics, outside the chain to final (eco-1.rst).
+
+From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.
