@@ -78,13 +78,14 @@ cell-count:
 # LAYOUT STAGES
 # Each stage reads IN_DB and writes OUT_DB in build/<stage>/. A stage exists while its script does, and the
 # chain ends at the first stage that has none.
-STAGE_NAMES := floorplan pdn place detail cts route final
+STAGE_NAMES := floorplan pdn place detail cts route eco final
 floorplan_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 pdn_SCRIPTS := flow/pdn.tcl
 place_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 detail_SCRIPTS := flow/detail_place.tcl
 cts_SCRIPTS := flow/cts.tcl
 route_SCRIPTS := flow/route.tcl
+eco_SCRIPTS := flow/eco.tcl
 final_SCRIPTS := flow/final.tcl
 
 stage_script = $(firstword $($(1)_SCRIPTS))
@@ -112,15 +113,6 @@ $(call link_stages,$(STAGES),)
 $(foreach stage,$(filter-out $(STAGES),$(STAGE_NAMES)),$(eval $(stage): ; @echo "$(stage): $(call stage_script,$(stage)) does not exist yet"; exit 1))
 
 flow: place
-
-# ECO TRIAL
-# The repair on the routed database runs apart from the chain to final until one pass of it converges.
-eco: $(BUILD)/route/$(DESIGN).odb
-	@mkdir -p $(BUILD)/eco
-	@IN_DB=$< OUT_DB=$(BUILD)/eco/$(DESIGN).odb REPORT_DIR=$(BUILD)/eco \
-	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl \
-	  > $(BUILD)/eco/eco.log 2>&1 || { tail -n 30 $(BUILD)/eco/eco.log; exit 1; }
-.PHONY: eco
 
 # CLOCK TREE
 # Insertion delay and skew over every clk_core sink of a stage's database, at the slow corner.
@@ -243,10 +235,10 @@ signoff: views
 signoff-run: $(BUILD)/final/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-clock-report-final: export SPEF := $(BUILD)/route/$(DESIGN).spef
+clock-report-final: export SPEF := $(BUILD)/eco/after_slow.spef
 .PHONY: signoff-run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/scan_shift $(BUILD)/views $(foreach stage,$(STAGE_NAMES) eco,$(BUILD)/$(stage))
+	rm -rf $(BUILD)/synth $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/scan_shift $(BUILD)/views $(foreach stage,$(STAGE_NAMES),$(BUILD)/$(stage))
 
 FORCE:
