@@ -90,7 +90,7 @@ def main():
                     raise SystemExit(f"{report}: no path")
                 worst = min(blocks, key=lambda b: slack_of(b, report))
                 slack = slack_of(worst, report)
-                endpoint = next(line for line in worst if line.startswith("Endpoint:")).split(None, 1)[1]
+                endpoint = next(line for line in worst if line.startswith("Endpoint:")).split(None, 1)[1].split(" (")[0]
                 summary.append((mode.name, corner.name, check, slack, endpoint))
                 name = f"{mode.name}, {corner.name}, {check}"
                 sections += [name, "-" * len(name), "", "::", ""]
