@@ -44,4 +44,4 @@ The second run added a new route for the spares' tie nets and for any net that s
 
 These are the flow's figures with sign-off's capacitance scaling. No sign-off run has read an ECO database, because the run ended too late for one, so the stage stays outside the chain to final (``make eco``) until a whole sign-off of its result passes.
 
-Not done: a whole sign-off of the ECO database, and a test of the stage's error exits on a bad input.
+Not done here: a whole sign-off of the ECO database, and a test of the stage's error exits on a bad input. Sign-offs 5 and 6 (signoff-5.rst, signoff-6.rst) later read this database, and commit 112e17c put the stage in the chain to final. They also showed that the open tie net was a split in the extraction, not a pin left behind, so the reroute of the spares' tie nets did not change it.

@@ -26,9 +26,12 @@ cts-4              3706cf3 (c21e89f)      clock tree          +0.242     0.000  
 route-5            3706cf3 (d02c6f2)      detailed route      -0.400     -2.468    +0.003        0         0         \-
 signoff-4          3706cf3 (d02c6f2)      sign-off            -0.848     -10.21    +0.028        0         0         \-
 eco-1              3706cf3 (328c0c5)      ECO, routed         +0.277     0.000     +0.050        \-        0         \-
+signoff-5          3706cf3 (112e17c)      sign-off            +0.378     0.000     +0.080        0         0         \-
+signoff-6          3706cf3 (112e17c)      sign-off            +0.378     0.000     +0.080        0         0         \-
+signoff-7          3706cf3 (c108d8f)      sign-off            +0.378     0.000     +0.080        0         0         \-
 =================  =====================  ==================  =========  ========  ============  ========  ========  ============
 
-Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-3), and the routed layout is layout.png. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
+Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-5, repeated by release build 2), and the routed layout is layout.png (the final database of release build 2, drawn by flow/picture.tcl with PICTURE_WIDTH=1200). The worst paths of sign-off 6 are in worst-paths.rst and the residency loop's worst path after the tree in residency-loop.rst. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
 
 * place-1: first full netlist; the normalizer's operand decode fails (place-1.rst).
 * place-2: decode registered; the residency loop fails at the strip banks' A_MEN, which decides the registered hold (place-2.rst).
@@ -44,5 +47,8 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * place-8, cts-4, route-5: release build 1 from a clean clone, with repair at global route (route-5.rst).
 * signoff-4: the whole ``make signoff`` of release build 1; DRC, gatesim and rtl clean (signoff-4.rst).
 * eco-1: repair on the routed database with sign-off's corner parasitics, outside the chain to final (eco-1.rst).
+* signoff-5: the whole sign-off of the ECO database on a copy of release build 1; setup, slew and antenna pass, and one tie net is split by the extraction (signoff-5.rst).
+* signoff-6: release build 2, ``make signoff`` from a clean clone with the eco stage in the chain (signoff-6.rst).
+* signoff-7: the same build with the pending rows of commit c108d8f and ``--record``; SIGNOFF OPEN on the 'tool:' row alone (signoff-6.rst).
 
 From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.
