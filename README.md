@@ -50,7 +50,7 @@ Open (each stands in signoff/pending):
 - ortho_engine:parasitics, a fault of the sign-off command's extraction (signoff-5.rst).
 - Two surviving mutants, and the locked planned size of 64,000 cells against the requirements' about 32,000.
 
-Weaknesses known: the eco stage still routes every spare tie net again, a step added for the split net that did not change it; the eco stage's own error exits have not been seen to fail on a bad input; and the flow times standard cells with the kit's Liberty while sign-off uses the platform's older, faster copy, so the flow reads about 0.1 ns less setup than sign-off.
+Weaknesses known: the eco stage still routes every spare tie net again, a step added for the split net that did not change it; the eco stage's own error exits have not been seen to fail on a bad input; and the flow times standard cells with the kit's Liberty while sign-off uses the platform's older, faster copy, so the flow's setup slack after the eco stage (+0.277 ns) is 0.1 ns below sign-off's.
 
 ## Use
 
