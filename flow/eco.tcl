@@ -117,24 +117,17 @@ file delete [file join $reports eco_slack.rpt]
 read_corner_parasitics $::env(IN_DB) before
 
 # NETS TO ROUTE AGAIN
-# Legalization at global route can move a spare cell, and the spares' tie nets are dont_touch, so the
-# incremental route kept their old guides and one was left open. A net that still breaks the antenna
-# rule after the route stage's repair keeps its long Metal2 end however often diodes are added. Both kinds
-# are routed again from new guides.
+# A net that still breaks the antenna rule after the route stage's repair keeps its long Metal2 end however
+# often diodes are added, so it is routed again from new guides.
 set reroute_nets {}
-foreach net [$block getNets] {
-  if {[string match spare_*_low* [$net getName]]} {
-    lappend reroute_nets [$net getName]
-  }
-}
 set antenna_input [file join $reports input_antenna.rpt]
-set input_antenna_nets [check_antennas -report_file $antenna_input]
+check_antennas -report_file $antenna_input
 set channel [open $antenna_input]
 foreach {-> name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
   lappend reroute_nets $name
 }
 close $channel
-puts "nets to route again: [llength $reroute_nets], $input_antenna_nets of them for antennas"
+puts "nets to route again for antennas: [llength $reroute_nets]"
 report_eco_timing before
 
 # REPAIR
@@ -199,6 +192,7 @@ set added 0
 set resized 0
 set moved 0
 set rewired 0
+set displaced 0
 set touched_nets {}
 dict for {name state} $after {
   lassign $state master location nets
@@ -208,6 +202,9 @@ dict for {name state} $after {
     continue
   }
   lassign [dict get $before $name] old_master old_location old_nets
+  if {$location ne $old_location} {
+    incr displaced
+  }
   if {$master ne $old_master || $location ne $old_location} {
     if {$master ne $old_master} {
       incr resized
@@ -238,7 +235,7 @@ dict for {name state} $before {
   }
 }
 puts "changed cells: [expr {$added + $resized + $moved + $rewired + $removed}] ($added added, $resized resized,\
-  $moved moved, $rewired reconnected, $removed removed)"
+  $moved moved, $rewired reconnected, $removed removed); $displaced existing cells changed location"
 
 # Each net to route again gets a pin taken off and put back, which the incremental global route follows.
 foreach name $reroute_nets {

@@ -79,3 +79,9 @@ max = 40
 figure = "throughput_mcells_per_s"
 value = "1000 / (period_ns * bench_cycles_per_cell)"
 min = 3.5
+
+# Outline at RTL freeze: 52% starting utilization of the frozen netlist, 3:2, long side east-west
+# (die 2,049.12 x 1,375.92 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2820000

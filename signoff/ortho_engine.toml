@@ -13,6 +13,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Data transitions stay under the slow tables' 1.263 ns point, as the SDC of both modes sets them
+[timing]
+max_slew_ns = 1.2
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]

@@ -84,6 +84,11 @@ set_false_path -hold -from $read_data -to [get_clocks clk_hk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# DATA TRANSITION
+# Liberty bounds transitions only at 2.507 ns, the last point of its tables. Every net is kept under the slow
+# tables' 1.263 ns point, less 5% for what extraction adds to the flow's estimates.
+set_max_transition 1.2 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk_core]
 set hk_reference [at_mean_arrival clk_hk]
