@@ -1,7 +1,7 @@
 Njombe-ORE specification
 ========================
 
-Njombe-ORE orthorectifies one camera channel. It walks a grid of ground cells, takes the height of each cell from a DEM tile, maps the cell through the rational polynomial camera model to a source line and sample, and resamples the source image there with a 4x4 cubic-convolution kernel. One output pixel leaves on the east port for every ground cell. The block is a single flat partition in IHP SG13G2 with clk_core at 140 MHz (7.143 ns), nine SRAM macros and about 32,000 standard cells.
+Njombe-ORE orthorectifies one camera channel. It walks a grid of ground cells, takes the height of each cell from a DEM tile, maps the cell through the rational polynomial camera model to a source line and sample, and resamples the source image there with a 4x4 cubic-convolution kernel. One output pixel leaves on the east port for every ground cell. The block is a single flat partition in IHP SG13G2 with clk_core at 140 MHz (7.143 ns), nine SRAM macros and about 40,000 logic cells.
 
 This document is the reference for the RTL, the reference model and the testbench. Every rule that decides a value or a cycle at a port is given here. The port and register tables are in the interface specification (doc/interface.rst), which also states the outcome wherever two requests meet on one resource.
 
@@ -381,6 +381,8 @@ Every register is a scan flop. Eight chains are stitched by location after place
 
 Floorplan
 ---------
+
+The planned size is about 40,000 logic cells at LANES = 2. The plan's first estimate was about 32,000 standard cells. The trial syntheses of LANES = 2, 3 and 4 gave 40,118, 47,431 and 44,355 logic cells, so the plan takes the nearest of them, which is also the lane count that meets 40 cycles a cell. The locked limit of 64,000 cells is a ceiling that covers the spread that synthesis settings cause (buffers, ties and mapping scripts), not a target.
 
 The block is sized from the netlist of the frozen RTL (commit 3706cf3, LANES = 2). Standard cells after scan mapping take 752,900 um2 and the nine macros 659,980 um2 (eight strip banks of 596.48 by 118.78 um and the DEM bank of 784.48 by 118.78 um). At 52% starting utilization the core needs 2.716 mm2, which at 3:2 gives a core of 2,018.40 by 1,345.68 um. A margin of about 15 um on each side, on the row and manufacturing grids, makes the die 2,049.12 by 1,375.92 um. The floorplan script derives these numbers from the netlist at every run, so they follow the RTL.
 
