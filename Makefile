@@ -121,6 +121,16 @@ clock-report-%: $(BUILD)/%/$(DESIGN).odb
 	DB=$< CLOCK_REPORT=$(BUILD)/clock_report/$*.rpt \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
+# DATA TRANSITIONS
+# Nets over the SDC's transition limit at the slow corner, on a stage's database with its estimate, or on the
+# final database with the eco stage's slow-corner extraction.
+transition-count-%: $(BUILD)/%/$(DESIGN).odb
+	@mkdir -p $(BUILD)/transition_count
+	DB=$< TRANSITION_REPORT=$(BUILD)/transition_count/$*.rpt \
+	  openroad -no_init -no_splash -exit scripts/transition_count.tcl
+
+transition-count-final: export SPEF := $(BUILD)/eco/after_slow.spef
+
 # FLOORPLAN AND SCAN TARGETS
 # Utilization, keep-outs, pins, macros and routing layers of a stage's database against the floorplan.
 check-floorplan-%: $(BUILD)/%/$(DESIGN).odb
