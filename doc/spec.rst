@@ -411,3 +411,5 @@ clk_core enters at the south-west corner. The registers' centroid lies about 900
 The period is 7.143 ns. With 0.2 ns of setup uncertainty and 5% derates, a register path has about 6.6 ns of logic and wire. The SRAMs' clock-to-output at the slow corner is up to 5.57 ns, 5.85 ns with the derate, so each A_DOUT goes straight into a capture flop and keeps about 0.75 ns of slack. The ports have their whole internal share of the period, because every input is registered near its pin and every output leaves a register.
 
 The residency loop runs from the compare to the A_MEN and A_REN pins of every SRAM (0.375 ns setup) and to the stage clock-gate enables. Placement 2 showed the combinational compare 0.351 ns short at A_MEN, so ``hold`` is a register computed from the next-state values of the ring and window registers, and the loop is only the OR with ``fifo_full_q`` and the buffer tree that distributes ``stall``. The restart decision ends on the same pins through the fill's write enable, so it is a register loaded the same way. lreq_ready reaches only the registers of the request buffer, and no ring counter depends on it.
+
+Data transitions are limited to 1.2 ns in both modes, by set_max_transition in the SDC and by max_slew_ns in the sign-off configuration. Liberty bounds them only at 2.507 ns, the last index of its tables. Above the slow tables' 1.263 ns point a delay is interpolated across the widest step of the tables, and a net that slow is weak against noise. The limit keeps every net under that point, with 5% for what extraction adds to the flow's estimates. Liberty's fanout limit of 8 already binds every net, and the slow nets of the first full pass were slowed by load and wire rather than by fanout, so no tighter fanout limit is set.
