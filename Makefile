@@ -178,7 +178,7 @@ views: $(VIEWS_DIR)/$(DESIGN).sdc $(foreach corner,$(VIEW_CORNERS),$(call view_m
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them.
-CI_STEPS := ci-checks ci-xreset ci-flow ci-early ci-floorplan ci-scan
+CI_STEPS := ci-checks ci-xreset ci-flow ci-early ci-floorplan ci-scan assertions-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -242,6 +242,41 @@ check-nets-bad: $(BUILD)/final/$(DESIGN).odb
 	  test $$rc -eq 1 && grep -q "^FAIL $(firstword $(SPLIT_NETS)): pins in" $(BUILD)/check_nets/bad.log \
 	  && echo "check-nets-bad: the check failed on the moved cell, as it must"
 .PHONY: check-nets-bad
+
+# ASSERTIONS
+# Each case patches a copy of the RTL so that one assertion's claim no longer holds, builds the testbench
+# with sign-off's Verilator options and kit models, and must see one run stop on that assertion.
+ASSERTION_CASES := stall_in_last_phase scale_after_rounding
+stall_in_last_phase_ASSERTION := no_stall_in_last_phase
+stall_in_last_phase_RUN := +test=backpressure
+scale_after_rounding_ASSERTION := rounded_position_fixed
+scale_after_rounding_RUN := +test=jumps
+
+BENCH_FILES := $(shell jq -r '.bench.files | join(" ")' design.json)
+BENCH_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
+BENCH_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/verilog/$(macro).v) \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
+  --top-module $(shell jq -r '.bench.top' design.json) -o bench --x-initial unique --x-assign unique
+
+assertions-bad-%: tests/cases/%.patch
+	@rm -rf $(BUILD)/assertions_bad/$* && mkdir -p $(BUILD)/assertions_bad/$*
+	@cp -r rtl $(BUILD)/assertions_bad/$*/rtl
+	@patch -s -p1 -d $(BUILD)/assertions_bad/$* < $<
+	@cd $(BUILD)/assertions_bad/$* && $(BENCH_VERILATOR) --Mdir obj $(BENCH_MODELS) $(RTL_FILES) \
+	  $(addprefix $(CURDIR)/,$(BENCH_FILES)) > build.log 2>&1 || { tail -n 20 build.log; exit 1; }
+	@make -s -C $(BUILD)/assertions_bad/$*/obj -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  > $(BUILD)/assertions_bad/$*/compile.log 2>&1 || { tail -n 20 $(BUILD)/assertions_bad/$*/compile.log; exit 1; }
+	@rc=0; timeout 120 $(BUILD)/assertions_bad/$*/obj/bench +verilator+seed+1 $($*_RUN) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BUILD)/assertions_bad/$*/run.log 2>&1 || rc=$$?; grep -m 1 "Assertion failed\|BENCH" $(BUILD)/assertions_bad/$*/run.log || true; \
+	  if test $$rc -ne 0 && grep -q "Assertion failed in [^ ]*\.$($*_ASSERTION):" $(BUILD)/assertions_bad/$*/run.log; then \
+	    echo "assertions-bad-$*: $($*_RUN) stopped on $($*_ASSERTION), as it must"; \
+	  else echo "assertions-bad-$*: $($*_RUN) did not stop on $($*_ASSERTION) (exit $$rc)"; exit 1; fi
+
+assertions-bad: $(foreach case,$(ASSERTION_CASES),assertions-bad-$(case))
+.PHONY: assertions-bad
 
 # SIGN-OFF
 # The whole sign-off run on the final database, then the project's own checks of what it does not measure.

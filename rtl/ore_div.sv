@@ -207,4 +207,12 @@ module ore_div #(
   assign whole    = position[WIDTH+3:4];
   assign fraction = position[3:0];
 
+  // ROUNDING CHECK
+  // The scaled quotient, the sign and the offset stay fixed from the rounding phase to the slot end, and
+  // the position is read at the slot end alone, so the rounding enable matters only in its own phase. The
+  // check stays last in the module, so that no source line of the logic moves and synthesis gets the
+  // same input.
+  rounded_position_fixed: assert property (@(posedge clk) disable iff (!rst_n)
+    cell_valid && phase > 6'(ROUND_PHASE) |-> $stable(total));
+
 endmodule

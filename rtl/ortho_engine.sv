@@ -360,4 +360,10 @@ module ortho_engine #(
   // SCAN
   assign scan_out = 8'h00;
 
+  // SLOT END CHECK
+  // hold is loaded only for phase 0 and fifo_full_q rises only with the push at a slot end, so stall is
+  // never high in the last phase and the stall term of slot_end never acts. The check is placed last in
+  // the module, so that no source line of the logic moves and synthesis gets the same input.
+  no_stall_in_last_phase: assert property (@(posedge clk_core) disable iff (!core_rst_n) !(stall && phase_last));
+
 endmodule
