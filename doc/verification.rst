@@ -167,7 +167,10 @@ runs                all modules         control logic
 ==================  ==================  ==================
 ten runs            27 of 30            18 of 20
 eleven runs         29 of 30            19 of 20
+with assertions     29 of 30            19 of 20
 ==================  ==================  ==================
+
+The last row is from the RTL with the assertions described below (``signoff run signoff/ortho_engine.toml -j 2 --only design,bench,coverage,mutants``). Its draw, its verdicts and the runs that catch each mutant are the same as without them.
 
 The draw numbers the mutants anew whenever the RTL moves, so they are named here by place and change.
 
@@ -177,11 +180,42 @@ mutant                                                      verdict         test
 ``!req_hk`` stuck at 1 in ``u_regs.capture``                caught, resets  The bus is captured again while reg_req is high and the acknowledge is low. After reg_ack the bus may change, and a core reset then drops the acknowledge, so the repeated access takes the moved bus and writes LON_OFF.
 ``lreq_spare_data[7]`` stuck at 0                           caught, wide    Requests for lines 234 to 255 wait in the second entry of the request buffer while lreq_ready is low. The earlier runs with a random lreq_ready request only lines with bit 7 clear.
 ``tile_x_q[0]`` stuck at 0 in the tile-column increment     caught, wide    The column count steps from 1 to 2 only in a grid three tiles across. The mutant repeats column 1, so the walk never ends the tile row.
-``stall`` stuck at 0 in the normalizer's ``slot_end``       survives        Not reachable. ``hold`` is loaded only for phase 0, and ``fifo_full_q`` rises only with the push at a slot end, so ``stall`` is never high in phase II-1, where ``slot_end`` is decoded.
-``phase == ROUND_PHASE`` inverted in the sample divider     survives        Not reachable. The mutant loads the rounded position in every phase but the rounding phase. The scaled quotient, the sign and SAMP_OFF are all fixed from the rounding phase to the slot end (set-up writes are ignored while busy), and the position is used only at the slot end, so both load the same value. A test at the edges of a sixteenth does not change that.
+``stall`` stuck at 0 in the normalizer's ``slot_end``       survives        Not reachable. ``hold`` is loaded only for phase 0, and ``fifo_full_q`` rises only with the push at a slot end, so ``stall`` is never high in phase II-1, where ``slot_end`` is decoded. The assertion ``no_stall_in_last_phase`` checks this in every run.
+``phase == ROUND_PHASE`` inverted in the sample divider     survives        Not reachable. The mutant loads the rounded position in every phase but the rounding phase. The scaled quotient, the sign and SAMP_OFF are all fixed from the rounding phase to the slot end (set-up writes are ignored while busy), and the position is used only at the slot end, so both load the same value. A test at the edges of a sixteenth does not change that. The assertion ``rounded_position_fixed`` checks that the value is fixed in every run.
 ==========================================================  ==============  ==============================================================
 
 Each of the five was also applied by hand to a copy of the RTL and built into the testbench. The first three fail the runs named, through the model comparison, and the last two pass all eleven runs.
+
+Assertions behind the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor rests on a claim about the RTL, and each claim is written as an assertion in the RTL, so every run of the testbench checks it. The testbench reaches nothing inside ``dut``, so the assertions are placed in the modules that hold the signals.
+
+==========================  ================  ====================================================================================
+assertion                   module            checked at every clk_core edge while the core reset is released
+==========================  ================  ====================================================================================
+``no_stall_in_last_phase``  ``ortho_engine``  ``stall`` and ``phase_last`` are never high together.
+``rounded_position_fixed``  ``ore_div``       With a cell in S3, ``total`` (the scaled quotient with its sign, offset and rounding half) keeps its value in every phase after ROUND_PHASE.
+==========================  ================  ====================================================================================
+
+The second assertion holds in both dividers. The other half of its claim, that the position is read only at the slot end, follows from the structure and is not asserted. The S3 output registers load at the slot end, and the hold compare of the strip manager takes ``s3_load_outside`` and ``s3_load_line`` only in phase II-1.
+
+Sign-off builds the testbench with Verilator 5.046 and no ``--assert`` option. Verilator evaluates assertions unless ``--no-assert`` is given, and the testbench model that sign-off compiles contains the failure messages of all three instances. A failed assertion fails the run.
+
+Both are concurrent assertions and the last items of their modules. Synthesis reads the RTL with ``--ignore-assertions``, and because no line of the logic moves, the design is unchanged. We wrote it out with write_rtlil after read_slang and hierarchy, with the options of the synthesis script, and again after proc and simplemap, and both files are byte-identical to those of the RTL without the assertions. The whole synthesis was not run again on this version.
+
+Note that an immediate assertion in an ``always`` block still leaves an empty process, which shifts Yosys's internal numbering. A first version written that way gave a different netlist in ``make synth`` (49,658 cells instead of 49,504, with the same flops), so assertions must not be added in that form while the RTL is frozen.
+
+``make assertions-bad`` applies a patch from tests/cases to a copy of the RTL in the build folder for each claim and builds the testbench with sign-off's Verilator options and the kit's models of the SRAM macros and the clock-gate cell. It passes only if one short run stops on the assertion of that claim, and it is a step of ``make ci``.
+
+========================  =====================================================================  ============  ============================================================
+case                      change to the copy                                                     run           first failure
+========================  =====================================================================  ============  ============================================================
+``stall_in_last_phase``   ``stall`` is also high in phase II-1 while pix_tready is low           backpressure  ``no_stall_in_last_phase`` at 17,794 ns
+``scale_after_rounding``  the scaled quotient also steps in the rounding phase                   jumps         ``rounded_position_fixed`` in ``u_rpc.u_line_div`` at 4,282 ns
+========================  =====================================================================  ============  ============================================================
+
+The second change moves no output. Built with ``--no-assert``, that copy passes all eleven runs, so only the assertion sees it. The mutant ``phase == ROUND_PHASE`` inverted, applied by hand to both dividers, passes all eleven runs with the assertions on.
 
 Coverage
 --------
@@ -193,7 +227,10 @@ runs                lines                       branches
 ==================  ==========================  ==========================
 ten runs            99.652 % (860 of 863)       99.211 % (377 of 380)
 eleven runs         99.884 % (862 of 863)       99.474 % (378 of 380)
+with assertions     99.884 % (862 of 863)       99.474 % (378 of 380)
 ==================  ==========================  ==========================
+
+The last row is from the same run as the last row of the mutants.
 
 The paced compressor of the wide run adds the push into the output FIFO in the cycle in which the head is taken with a second pixel waiting. Two branches and one line stay unreached:
 
