@@ -309,6 +309,44 @@ flow_check_supplies
 flow_check_constraints
 flow_save
 
-# TIMING AFTER THE ECO
+# SPLIT NETS
+# The router stores each net as loose segments, and the extraction orders them into a tree. Its ordering
+# left one spare tie net in two pieces although the segments join, so a net that comes out split is written
+# again as one ordered tree, which the extraction then reads as it stands.
+proc split_nets {stage} {
+  set spef [file join $::env(REPORT_DIR) ${stage}_nominal.spef]
+  set lines [split [exec python3 scripts/spef_net_pieces.py $spef] "\n"]
+  if {![regexp {^spef pieces: [0-9]+ nets with resistors, ([0-9]+) split$} [lindex $lines end] -> count]} {
+    error "no summary line from the piece count of $spef"
+  }
+  set nets {}
+  foreach line $lines {
+    if {[regexp {^split (\S+) [0-9]+$} $line -> name]} {
+      lappend nets $name
+    }
+  }
+  if {[llength $nets] != $count} {
+    error "piece count of $spef lists [llength $nets] split nets of $count"
+  }
+  return $nets
+}
+
 read_corner_parasitics $::env(OUT_DB) after
+set split [split_nets after]
+puts "split nets after extraction: [llength $split] $split"
+if {[llength $split]} {
+  set log [file join $::env(REPORT_DIR) mend_wires.log]
+  if {[catch {exec env DB=$::env(OUT_DB) NETS=[join $split] openroad -python -no_init -no_splash -exit \
+      flow/mend_wires.py >& $log} message]} {
+    error "rewriting the split nets failed, see $log"
+  }
+  read_corner_parasitics $::env(OUT_DB) after
+  set still [split_nets after]
+  if {[llength $still]} {
+    error "nets still split after they were written again: $still"
+  }
+  puts "split nets written again as one tree: $split"
+}
+
+# TIMING AFTER THE ECO
 report_eco_timing after
