@@ -243,6 +243,34 @@ check-nets-bad: $(BUILD)/final/$(DESIGN).odb
 	  && echo "check-nets-bad: the check failed on the moved cell, as it must"
 .PHONY: check-nets-bad
 
+# EVICTION GUARD REVISION
+# The guard revision is the frozen RTL with eco/guard.patch applied to a copy in build/guard/rtl. The copy is
+# made afresh whenever rtl/ or the patch changes, and patch refuses a hunk that does not apply exactly.
+GUARD_BUILD := $(BUILD)/guard
+GUARD_PATCH := eco/guard.patch
+
+$(GUARD_BUILD)/rtl.sha256: FORCE
+	$(call update_stamp,$@,$(RTL_FILES) $(GUARD_PATCH),guard)
+
+$(GUARD_BUILD)/rtl/applied: $(GUARD_BUILD)/rtl.sha256
+	@rm -rf $(GUARD_BUILD)/rtl $(GUARD_BUILD)/patch
+	@mkdir -p $(GUARD_BUILD)/patch/rtl
+	@cp $(RTL_FILES) $(GUARD_BUILD)/patch/rtl/
+	@patch -d $(GUARD_BUILD)/patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -i $(abspath $(GUARD_PATCH)) \
+	  < /dev/null || { echo "guard-rtl: $(GUARD_PATCH) does not apply to rtl/"; exit 1; }
+	@mv $(GUARD_BUILD)/patch/rtl $(GUARD_BUILD)/rtl
+	@rm -rf $(GUARD_BUILD)/patch
+	@cp $< $@
+	@echo "guard-rtl: $(GUARD_PATCH) applied in $(GUARD_BUILD)/rtl"
+
+guard-rtl: $(GUARD_BUILD)/rtl/applied
+
+clean: clean-guard
+clean-guard:
+	rm -rf $(GUARD_BUILD)
+
+.PHONY: guard-rtl clean-guard
+
 # SIGN-OFF
 # The whole sign-off run on the final database, then the project's own checks of what it does not measure.
 # Every step runs, and the last line counts them.
