@@ -1,6 +1,7 @@
 // Cycle-exact behavioural reference model of the orthorectification engine.
 module ore_model #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter bit GUARD_REVISION = 1'b0      // STRIP_CTRL and the eviction guard
 ) (
   input  logic        clk_core,
   input  logic        clk_hk,
@@ -243,6 +244,7 @@ module ore_model #(
   logic [15:0] line_scale;
   logic [15:0] samp_off;
   logic [15:0] samp_scale;
+  logic [1:0]  guard;
   logic [23:0] coef [80];
 
   logic        busy;
@@ -281,16 +283,20 @@ module ore_model #(
       8'h0A:   return {h_scale, h_off};
       8'h0B:   return {line_scale, line_off};
       8'h0C:   return {samp_scale, samp_off};
+      8'h0D:   return {30'h0, guard};
       default: return 32'h0;
     endcase
   endfunction
 
   logic reg_access;
   logic setup_write;
+  logic guard_write;
   logic start;
 
+  // STRIP_CTRL is written while busy too. The base revision has no such register.
   assign reg_access = req_sync_core[1] && !ack_core;
   assign setup_write = reg_access && bus_we && !busy;
+  assign guard_write = GUARD_REVISION && reg_access && bus_we && bus_addr == 8'h0D;
   assign start = setup_write && bus_addr == 8'h00 && bus_wdata[0];
 
   always @(posedge clk_core)
@@ -392,6 +398,7 @@ module ore_model #(
   int         window_line [4];
   int         window_low;
   int         window_high;
+  int         guarded_low;
   int         word_low;
   int         word_high;
   logic       compare_active;
@@ -424,6 +431,7 @@ module ore_model #(
     window_line[3] = clamp_int(s4_line + 2, 0, last_line_int);
     window_low = window_line[0];
     window_high = window_line[3];
+    guarded_low = (window_low > int'(guard)) ? window_low - int'(guard) : 0;
     word_low = clamp_int(s4_samp - 1, 0, 255) / 4;
     word_high = clamp_int(s4_samp + 2, 0, 255) / 4;
 
@@ -487,6 +495,7 @@ module ore_model #(
       line_scale <= '0;
       samp_off <= '0;
       samp_scale <= '0;
+      guard <= '0;
       for (int i = 0; i < 80; i++)
         coef[i] <= '0;
 
@@ -567,6 +576,9 @@ module ore_model #(
         ack_core <= 1'b1;
       else if (!req_sync_core[1])
         ack_core <= 1'b0;
+
+      if (guard_write)
+        guard <= bus_wdata[1:0];
 
       if (setup_write) begin
         if (bus_addr >= 8'h40 && bus_addr < 8'h90)
@@ -856,14 +868,15 @@ module ore_model #(
       // RING PLACEMENT
       // The compare moves base and restarts in a stalled cycle too. Only then
       // does base follow a held window, so the fill always has a free slot.
+      // The guard keeps base up to three lines above the window.
       if (restart) begin
         base <= window_low;
         req_next <= window_low;
         next_fill_next = window_low;
         next_discard = next_discard + (req_next - fill_next);
         anchored <= 1'b1;
-      end else if (compare_active && window_low > base) begin
-        base <= window_low;
+      end else if (compare_active && guarded_low > base) begin
+        base <= guarded_low;
       end
 
       // The start moves fill_next up to req_next as it counts the lines in

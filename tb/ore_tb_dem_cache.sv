@@ -50,6 +50,7 @@ module ore_tb_dem_cache (
       5: return hash[0] ? 30000 - int'(hash[12:4]) : -30000 + int'(hash[12:4]);
       6: return (y <= 4) ? 0 : (y <= 10) ? 8192 : 14336;
       7: return (x >= 6 && x <= 10 && y >= 4 && y <= 12) ? 160 : 100;
+      8: return (x >= 6 && x <= 10 && y >= 8 && y <= 12) ? 164 : 100;
       default: return 120;
     endcase
   endfunction

@@ -80,6 +80,14 @@ module ortho_engine_tb;
   string       test = "workload";
   longint      watchdog_cycles = 200000;
 
+  // REVISION
+  // The guard revision's bench build defines ORE_GUARD_REVISION.
+`ifdef ORE_GUARD_REVISION
+  localparam bit GuardRevision = 1'b1;
+`else
+  localparam bit GuardRevision = 1'b0;
+`endif
+
   // DESIGN AND REFERENCE MODEL
   ortho_engine dut (
     .clk_core    (clk_core),
@@ -113,7 +121,9 @@ module ortho_engine_tb;
     .scan_out    (scan_out)
   );
 
-  ore_model ref_model (
+  ore_model #(
+    .GUARD_REVISION (GuardRevision)
+  ) ref_model (
     .clk_core    (clk_core),
     .clk_hk      (clk_hk),
     .rst_core_n  (rst_core_n),
@@ -382,6 +392,7 @@ module ortho_engine_tb;
       IMAGE: return 32'h0FFF_FFFF;
       LAT0, LON0, LAT_OFF, LON_OFF: return 32'h00FF_FFFF;
       STEP, GEO_SCALE, HEIGHT, LINE, SAMP: return 32'hFFFF_FFFF;
+      STRIP_CTRL: return GuardRevision ? 32'h0000_0003 : 32'h0;
       default: return 32'h0;
     endcase
   endfunction
@@ -419,7 +430,7 @@ module ortho_engine_tb;
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     transfer(1'b1, address, data, ignored);
-    if (!engine_busy && address != CTRL && address != STATUS)
+    if ((!engine_busy || address == STRIP_CTRL) && address != CTRL && address != STATUS)
       shadow[address] = data & read_mask(address);
   endtask
 
@@ -1513,6 +1524,187 @@ module ortho_engine_tb;
     background_only = 1'b0;
   endtask
 
+  // EVICTION GUARD
+  // Terrain 8 is a mesa 64 m high over posts x 6 to 10 and y 8 to 12. With H_OFF = 100 and
+  // H_SCALE = 256, H is 0 off the mesa and 64 on it, so c = -1024 k on H lifts the line by exactly
+  // k lines there (c H / 4096 = -16 k sixteenths), and by about half that on the mesa's edge cells.
+  // The line moves down half a line per row. Row 8 is on line 101 (lo = 100) west of the mesa, so the
+  // first full mesa row lifts lo from 100 to 100 - k while base stands at 100 - GUARD.
+  //
+  // A line taken again since the START of its grid is a refetch. Every line is requested once while
+  // the lift stays within the guard, and a larger lift restarts the ring on lines requested before.
+  logic        line_requested [int];
+  int          grid_requests = 0;
+  int          grid_refetches = 0;
+
+  always @(posedge clk_core)
+    if (rst_core_n && lreq_valid && lreq_ready) begin
+      if (line_requested.exists(int'(lreq_data)))
+        grid_refetches++;
+      line_requested[int'(lreq_data)] = 1'b1;
+      grid_requests++;
+    end
+
+  function automatic int guard_in_effect(input int guard);
+    return GuardRevision ? guard : 0;
+  endfunction
+
+  task automatic guard_scene(input int lift);
+    scene_default();
+    scene_terrain = 8;
+    scene_h_off = 100;
+    scene_h_scale = 256;
+    scene_line_off = 101;
+    coef(2, 0, 64);
+    coef(3, 0, -1024 * lift);
+    coef(1, 2, 1600);
+  endtask
+
+  task automatic guard_start();
+    line_requested.delete();
+    grid_requests = 0;
+    grid_refetches = 0;
+    start_grid();
+  endtask
+
+  task automatic check_refetches(input int lift, input int guard);
+    $display("guard: lift of %0d lines with GUARD = %0d: %0d lines requested, %0d refetched",
+             lift, guard, grid_requests, grid_refetches);
+    if (lift <= guard_in_effect(guard) && grid_refetches != 0)
+      fail($sformatf("%0d lines refetched on a lift of %0d lines within a guard of %0d", grid_refetches, lift, guard));
+    if (lift > guard_in_effect(guard) && grid_refetches == 0)
+      fail($sformatf("no line refetched on a lift of %0d lines above a guard of %0d", lift, guard_in_effect(guard)));
+  endtask
+
+  task automatic guard_excursion(input int lift, input int guard, output int refetches);
+    guard_scene(lift);
+    program_scene();
+    reg_write(STRIP_CTRL, 32'(guard));
+    reg_check(STRIP_CTRL);
+    guard_start();
+    finish_grid();
+    check_refetches(lift, guard);
+    refetches = grid_refetches;
+  endtask
+
+  // GUARD WRITES DURING A HOLD
+  // With the compressor always ready a hold starts in the cycle after a push, and the next pixel
+  // follows about 40 cycles after it ends. A write that ends more than 44 cycles before the next
+  // pixel, with no pixel since it began, was therefore made while the hold was raised.
+  longint      held_write_end [$];
+  int          writes_in_hold = 0;
+
+  always @(posedge clk_core)
+    if (rst_core_n && pix_tvalid && pix_tready) begin
+      foreach (held_write_end[i])
+        if (cycle - held_write_end[i] > 44)
+          writes_in_hold++;
+      held_write_end.delete();
+    end
+
+  task automatic run_guard();
+    int     refetched [1:4][4];
+    int     saved;
+    int     value;
+    int     writes;
+    longint taken;
+    watchdog_cycles = 400000;
+    memory_latency = 8;
+    memory_ready_rate = 16;
+    memory_beat_rate = 16;
+    dem_beat_rate = 16;
+    sink_mode = 0;
+
+    // lifts of one to three lines under every guard, and G + 1 for G = 3
+    for (int lift = 1; lift <= 3; lift++)
+      for (int guard = 0; guard < 4; guard++)
+        guard_excursion(lift, guard, refetched[lift][guard]);
+    guard_excursion(4, 3, refetched[4][3]);
+    $display("FIGURE refetches_guard0 %0d", refetched[1][0] + refetched[2][0] + refetched[3][0]);
+    for (int guard = 1; guard < 4; guard++) begin
+      saved = 0;
+      for (int lift = 1; lift <= 3; lift++)
+        saved += refetched[lift][0] - refetched[lift][guard];
+      $display("FIGURE refetches_saved_guard%0d %0d", guard, saved);
+    end
+
+    // GUARD rewritten through the grid of the misses run, where the bottom window line misses at the
+    // start of every row. While the fill lags, base + 32 bounds the requests, so a guard changed
+    // during a hold moves the requests at once.
+    memory_latency = 60;
+    memory_ready_rate = 6;
+    memory_beat_rate = 1;
+    scene_default();
+    scene_dlat = -1024;
+    scene_centre(8, 8);
+    scene_line_off = 60;
+    scene_line_scale = 1100;
+    scene_samp_scale = 900;
+    coef(2, 0, -128);
+    coef(1, 2, 2400);
+    coef(3, 2, 60);
+    program_scene();
+    reg_write(STRIP_CTRL, 32'h3);
+    guard_start();
+    writes = 0;
+    held_write_end.delete();
+    writes_in_hold = 0;
+    wait_pixels(1);
+    while (grid_pixels() < longint'(grid_cells) - 16) begin
+      value = (writes * 3 + 1) % 4;
+      taken = pixels_taken;
+      reg_write(STRIP_CTRL, 32'(value));
+      if (pixels_taken == taken)
+        held_write_end.push_back(cycle);
+      writes++;
+      if (writes % 8 == 0)
+        reg_check(STRIP_CTRL);
+    end
+    finish_grid();
+    held_write_end.delete();
+    $display("guard: %0d writes of STRIP_CTRL in mid-image, %0d of them during a hold", writes, writes_in_hold);
+    if (writes_in_hold == 0)
+      fail("no write of STRIP_CTRL fell in a hold");
+    if (lines_taken == lines_sent)
+      fail("no line in flight at the end of the grid of misses");
+
+    // START with those lines in flight and GUARD = 3. Plateaus of terrain 6 with c = 565 on H move
+    // the line about 37 lines at rows 4 and 5, past every line requested, and about 28 lines at rows
+    // 10 and 11. At row 10 the ring is full with base three lines above the old window, so the new
+    // window's last three lines are the first beyond the ring and the hold must free them.
+    memory_latency = 10;
+    memory_ready_rate = 16;
+    memory_beat_rate = 16;
+    scene_default();
+    scene_terrain = 6;
+    scene_h_off = 0;
+    scene_h_scale = 256;
+    scene_line_off = 40;
+    coef(2, 0, 192);
+    coef(3, 0, 565);
+    coef(1, 2, 1600);
+    program_scene();
+    reg_write(STRIP_CTRL, 32'h3);
+    guard_start();
+    finish_grid();
+    $display("guard: plateaus with GUARD = 3: %0d lines requested, %0d refetched", grid_requests, grid_refetches);
+
+    // a core reset in mid-image clears GUARD, so the next lift of one line refetches
+    guard_scene(1);
+    program_scene();
+    reg_write(STRIP_CTRL, 32'h3);
+    guard_start();
+    wait_pixels(100);
+    core_reset(12);
+    check_fill_drained();
+    reg_check(STRIP_CTRL);
+    guard_scene(1);
+    program_scene();
+    guard_start();
+    finish_grid();
+    check_refetches(1, 0);
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -1532,6 +1724,7 @@ module ortho_engine_tb;
       "images": run_images();
       "registers": run_registers();
       "resets": run_resets();
+      "guard": run_guard();
       default: fail($sformatf("unknown run %s", test));
     endcase
     pass();
