@@ -265,11 +265,16 @@ $(GUARD_BUILD)/rtl/applied: $(GUARD_BUILD)/rtl.sha256
 
 guard-rtl: $(GUARD_BUILD)/rtl/applied
 
+# Function checks of the guard revision through its own sign-off configuration, which names eco/design.json.
+GUARD_CONFIG := signoff/$(DESIGN)_eco.toml
+guard-checks: $(GUARD_BUILD)/rtl/applied
+	signoff run $(GUARD_CONFIG) -j $(THREADS) --only design,bench,coverage,mutants --out $(GUARD_BUILD)/signoff-function
+
 clean: clean-guard
 clean-guard:
 	rm -rf $(GUARD_BUILD)
 
-.PHONY: guard-rtl clean-guard
+.PHONY: guard-rtl guard-checks clean-guard
 
 # SIGN-OFF
 # The whole sign-off run on the final database, then the project's own checks of what it does not measure.
