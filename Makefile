@@ -270,11 +270,47 @@ GUARD_CONFIG := signoff/$(DESIGN)_eco.toml
 guard-checks: $(GUARD_BUILD)/rtl/applied
 	signoff run $(GUARD_CONFIG) -j $(THREADS) --only design,bench,coverage,mutants --out $(GUARD_BUILD)/signoff-function
 
+# Synthesis of the patched copy with the project's script, and the cell count of both revisions.
+GUARD_RTL_FILES := $(patsubst rtl/%,$(GUARD_BUILD)/rtl/%,$(RTL_FILES))
+GUARD_NETLIST := $(GUARD_BUILD)/synth/LANES$(LANES)/$(DESIGN).v
+
+$(GUARD_BUILD)/synth/LANES$(LANES)/inputs.sha256: FORCE | $(GUARD_BUILD)/rtl/applied
+	$(call update_stamp,$@,$(GUARD_RTL_FILES) design.json flow/synth.tcl flow/scan_map.v,LANES=$(LANES))
+
+$(GUARD_NETLIST): $(GUARD_BUILD)/synth/LANES$(LANES)/inputs.sha256
+	@echo "synth guard LANES=$(LANES)"
+	@start=$$(date +%s); \
+	LANES=$(LANES) OUT_DIR=$(@D) RTL_FILES="$(GUARD_RTL_FILES)" \
+	  yosys -c flow/synth.tcl -l $(@D)/synth.log > /dev/null \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
+
+synth-guard: $(GUARD_NETLIST)
+
+cell-count-guard: $(NETLIST) $(GUARD_NETLIST)
+	@{ echo "base revision"; tclsh scripts/count_cells.tcl $(SLOW_LIBS) -- $(patsubst %/,%,$(dir $(NETLIST))); \
+	  echo "guard revision"; tclsh scripts/count_cells.tcl $(SLOW_LIBS) -- $(patsubst %/,%,$(dir $(GUARD_NETLIST))); } \
+	  | tee $(GUARD_BUILD)/synth/cell_count.txt
+
+# Murphi models with the guard, outside CI like make model. Guards 1 and 2 run at the models' own scale.
+# A guard of 3 needs GUARD + 2 <= RING, so it runs on a ring of six lines in three slots a bank, where a
+# hold may take more messages and ready cycles than at four lines.
+GUARD_MURPHI_RING := RING=6 SLOTS=3 LIMIT=6 strip_messages.HOLD_BOUND=44 strip_pipeline.HOLD_BOUND=13
+model-guard:
+	@failed=0; \
+	for guard in 1 2; do \
+	  echo "guard $$guard"; \
+	  MURPHI_BUILD=$(GUARD_BUILD)/murphi/guard$$guard MURPHI_CONST="GUARD=$$guard" model/murphi/run.sh || failed=1; \
+	done; \
+	echo "guard 3, $(GUARD_MURPHI_RING)"; \
+	MURPHI_BUILD=$(GUARD_BUILD)/murphi/guard3 MURPHI_CONST="GUARD=3 $(GUARD_MURPHI_RING)" model/murphi/run.sh || failed=1; \
+	test $$failed -eq 0
+
 clean: clean-guard
 clean-guard:
 	rm -rf $(GUARD_BUILD)
 
-.PHONY: guard-rtl guard-checks clean-guard
+.PHONY: guard-rtl guard-checks synth-guard cell-count-guard model-guard clean-guard
 
 # SIGN-OFF
 # The whole sign-off run on the final database, then the project's own checks of what it does not measure.

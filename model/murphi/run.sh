@@ -4,8 +4,15 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=${MURPHI_BUILD:-$root/build/murphi}
-threads=4
+threads=${MURPHI_THREADS:-4}
 limit=300
+
+# CONSTANTS
+# MURPHI_CONST replaces constants in the copies that are checked, for example "GUARD=2", or
+# "GUARD=3 RING=6 SLOTS=3 LIMIT=6 strip_pipeline.HOLD_BOUND=13", where a model's name in front
+# limits a setting to that model. A name that a model does not declare stops the run, so that a
+# mistyped name is never checked as the default.
+consts=${MURPHI_CONST:-}
 
 for tool in rumur cc timeout; do
     if ! command -v "$tool" >/dev/null 2>&1; then
@@ -21,9 +28,31 @@ for model in strip_messages strip_pipeline; do
     dir=$out/$model
     mkdir -p "$dir"
 
+    # CONSTANTS
+    cp "$here/$model.m" "$dir/$model.m"
+    bad=0
+    for setting in $consts; do
+        name=${setting%%=*}
+        value=${setting#*=}
+        case $name in
+            "$model".*) name=${name#"$model".} ;;
+            *.*) continue ;;
+        esac
+        if ! grep -q "^  $name: [0-9][0-9]*;" "$dir/$model.m"; then
+            echo "$model: FAIL (no constant $name)"
+            bad=1
+            break
+        fi
+        sed -i "s/^  $name: [0-9][0-9]*;/  $name: $value;/" "$dir/$model.m"
+    done
+    if [ "$bad" -ne 0 ]; then
+        failed=1
+        continue
+    fi
+
     # GENERATE AND COMPILE
     if ! rumur --threads "$threads" --deadlock-detection stuttering \
-        --output "$dir/$model.c" "$here/$model.m" >"$dir/rumur.log" 2>&1; then
+        --output "$dir/$model.c" "$dir/$model.m" >"$dir/rumur.log" 2>&1; then
         cat "$dir/rumur.log" >&2
         echo "$model: FAIL (rumur)"
         failed=1
