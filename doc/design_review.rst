@@ -118,3 +118,33 @@ Second reading
      - serious
      - The compressor's pix\_ input shares rst_core_n and drops a partial row segment, as the integration notes say.
      - ``resets`` (row framing after a core reset in mid-row)
+
+Review of the eviction guard
+----------------------------
+
+The plan for the eviction guard was reviewed later in the same way, against the requirements' late change and the specification, RTL, model, flow and run records of the first full pass. The rows below are those that the guard revision's RTL, model, testbench and synthesis answer. E2 and E4 concern the layout ECO and get their rows with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The guard revision has nothing to be checked against. With GUARD = 2 and lo going from 100 to 99, the RTL hits with base at 98 while a model without the guard restarts, and the request port differs soon after. No run lifts the window by one to three lines, and the Murphi models check guards 1 and 2 only.
+     - serious
+     - The reference model takes the guard in its base update and STRIP_CTRL in its register map, both chosen by the bench build. The register shadow follows STRIP_CTRL. The guard run lifts the window by G and G + 1 lines for G = 1 to 3 (E1's case among them), jumps past and onto a full ring at GUARD = 3 and checks that a core reset clears GUARD. Guard 3 runs on a larger Murphi ring.
+     - ``guard`` on the guard revision passes, and fails at cycle 19,424 against a model without the guard. Coverage 99.885% of lines and 99.481% of branches, mutants 29 of 30 and 19 of 20, with no mutant of the draw in the guard logic, so ten were placed there by hand (verification plan, Eviction guard and Mutants). Murphi: guards 1 and 2 at the models' scale and guard 3 on a ring of six lines pass ``make model-guard`` (specification, Protocol model check).
+   * - E3
+     - STRIP_CTRL written through a clock gate of its own, as the set-up registers are, needs one more gate on the frozen tree, late by its own delay against 0.476 ns of skew, and an enable-flop ECO would not match a gated register in the patched RTL.
+     - serious
+     - STRIP_CTRL is an ungated clk_core register with a write enable, two flops and their select, as the specification states.
+     - RTL part: the synthesis of the patched RTL (``make synth-guard``) clocks both ``u_regs.cfg_guard`` flops from clk_core and keeps 162 clock gates, as the base does. Equivalence and skew of the guard database come with the layout ECO.
+   * - E5
+     - The patch brings back the guard logic that synthesis removed in the base (saturating subtract, 17-bit sum and compare, 16-bit select), which the spare groups near the strip manager cannot build.
+     - serious
+     - The ECO is sized from a synthesis of the patched RTL, and new cells are placed beside the strip manager.
+     - ``make cell-count-guard``: 42,500 logic cells against 41,969 in the base netlist (+531), 5,950 flops against 5,948, and 704,643 um2 of cells against 700,760 um2 (+3,883 um2). The netlist is flat, so the difference also holds cells that the mapping moved elsewhere (211 of it are inverters), and it is larger than the review's estimate of some 150 cells. Placement of the new cells comes with the layout ECO.

@@ -54,7 +54,7 @@ A transfer starts when reg_req rises with reg_addr, reg_we and reg_wdata stable.
 Register map
 ------------
 
-Addresses are word addresses. Unlisted addresses read as zero and ignore writes. Unlisted bits read as zero. Every set-up register and coefficient is cleared by rst_core_n, and writes to them while STATUS.BUSY is high are acknowledged and ignored.
+Addresses are word addresses. Unlisted addresses read as zero and ignore writes. Unlisted bits read as zero. Every set-up register and coefficient is cleared by rst_core_n, and writes to them while STATUS.BUSY is high are acknowledged and ignored. STRIP_CTRL is cleared by rst_core_n too, but it is not a set-up register: in the guard revision a write to it lands whether or not the engine is busy.
 
 =========  ===========  ======  ==========================================================
 address    name         access  fields
@@ -72,7 +72,7 @@ address    name         access  fields
 0x0A       HEIGHT       RW      [15:0] H_OFF (signed), [31:16] H_SCALE (unsigned)
 0x0B       LINE         RW      [15:0] LINE_OFF, [31:16] LINE_SCALE, unsigned
 0x0C       SAMP         RW      [15:0] SAMP_OFF, [31:16] SAMP_SCALE, unsigned
-0x0D       STRIP_CTRL   RW      [1:0] GUARD, the eviction guard; reads zero in the base revision
+0x0D       STRIP_CTRL   RW      [1:0] GUARD, the eviction guard (guard revision); the base reads zero
 0x40-0x8F  COEF         RW      [23:0] coefficient 4t + p at address 0x40 + 4t + p, signed
 =========  ===========  ======  ==========================================================
 
@@ -89,7 +89,8 @@ DEM beat and cell issue on the DEM bank       The cell's read is made and the be
 DEM beat for a quad the walk still needs      The beat waits until the walk has left that quad row of the previous tile.
 two line requests for one ring slot           Line n + 32 is requested only after line n has fallen below the oldest line held, and with at most 32 lines outstanding only a discarded line n can still be in flight then. The fill delivers lines in request order, so that line is dropped before line n + 32 arrives.
 line request taken after a restart            Requests still in the request buffer at a restart or a start, up to two, stay on the port until taken. Their lines arrive and are dropped, and each is counted as outstanding until its last beat.
-register write and the engine reading it      The engine reads set-up registers only while busy, and writes while busy are ignored, so a grid never sees a change.
+register write and the engine reading it      The engine reads set-up registers only while busy, and writes while busy are ignored, so a grid never sees a change. STRIP_CTRL is the exception below.
+STRIP_CTRL write and the residency compare    Guard revision: the compare in the cycle of the core's access uses the old GUARD, and every later compare the new one, during a hold too. The base revision ignores the write.
 START while busy                              Ignored.
 register access during rst_core_n             Not acknowledged until the core reset has ended. The access is then made on the reset register file.
 register access during rst_hk_n               reg_ack stays low. A request still high after the release starts a new transfer.

@@ -161,7 +161,7 @@ In phase 0 of S4, with a valid inside cell and with or without a stall:
 
 A restart sets base, fill_next and req_next to lo, sets anchored, and adds req_next - fill_next (the lines in flight) to discard. The restart cycle stores no fill beat. The cell's own compare repeats in every cycle of the hold, so base follows the held window and the fill side is never left without a free slot, whatever the jump. A cell outside the image, or a bubble, skips the compare, raises no hold and reads nothing.
 
-The eviction guard of the later revision changes only the last rule: base becomes max(base, lo - GUARD), saturated at 0, where GUARD is STRIP_CTRL[1:0]. The base revision has no guard, and STRIP_CTRL reads as zero.
+The eviction guard of the guard revision changes only the last rule: base becomes max(base, lo - GUARD), saturated at 0, where GUARD is STRIP_CTRL[1:0]. The base revision has no guard, and STRIP_CTRL reads as zero. The section Eviction guard below gives the register and its timing.
 
 Line requests
 ~~~~~~~~~~~~~
@@ -183,6 +183,19 @@ Bank reads and window extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a hit, S4 reads word w0 = clamp(s-1) div 4 of every window line in phase 1 and word w1 = clamp(s+2) div 4 in phase 2, each only in a cycle without a stall. The window lines fall in distinct banks except at the top and bottom image edges, where a clamped line repeats and its bank is read once. Each SRAM output goes straight into a capture flop, and a 2:1 select after the capture flops gives each bank pair (k, k+4) one 48-bit bus. The 4x4 window p[j][k] (row j, column k) is ready well before the end of the slot.
+
+Eviction guard
+~~~~~~~~~~~~~~
+
+The guard revision keeps up to three lines above the window in the ring, for scenes in which the terrain lifts the window above the oldest line held. With GUARD = G, a compare that does not restart moves base only to G lines above the window's first line, so the fill does not overwrite those lines, and a later window lifted by up to G lines is still resident. A lift of more than G lines restarts the ring and refetches, as in the base revision. A restart sets base to lo itself, whatever the guard.
+
+* ``hit`` and ``hold`` do not depend on GUARD. After every compare base <= lo still holds, so the registered forms of ``hold`` and of the restart decision stay exact.
+* Requests stop at base + 32, so while the window moves down the ring holds G fewer lines ahead of it. The window and the guard lines must fit in the ring, which GUARD + 4 <= 32 gives for every GUARD.
+* STRIP_CTRL is a register of two flops on the free-running clk_core, loaded through a write enable, and not through a clock gate as the set-up registers are. The ECO then adds two scan flops and their select on an existing clock leaf, and no clock gate on the frozen tree.
+* A write to 0x0D lands in the cycle in which the core makes the access (Register port), whether or not the engine is busy. The compare of that cycle uses the old GUARD and every later compare the new one. This is safe during a grid and during a hold, because GUARD only bounds how far base moves: a larger GUARD leaves base where it is, and a smaller one moves base up to lo - GUARD at the next compare, as a window that moved down would.
+* rst_core_n clears GUARD. STRIP_CTRL reads back GUARD in bits 1:0 and zero above.
+
+The guard revision is the frozen RTL with the patch eco/guard.patch, which ``make guard-rtl`` applies to a copy in build/guard/rtl. The strip manager already holds the guarded update behind a GUARD input that the base ties to zero, so the patch changes only ``ore_regs``.
 
 Resampler
 ---------
@@ -278,7 +291,29 @@ messages         40,378      122,917       3 s         no error
 pipeline         139,886     1,310,576     44 s        no error
 ===============  ==========  ============  ==========  =========
 
-The pipeline model spends about 11 s on the states and 33 s on the liveness property. The whole script, with generation and compilation, takes about 56 s. With the eviction guard set to 1 and to 2 both models also pass (40,827 and 39,184 states for the message model, 145,442 and 141,692 for the pipeline model). A guard of 3 deadlocks at this scale, because the guard and the window together must fit in the ring (GUARD + 4 <= 32 at full size, GUARD + 2 <= 4 in the model).
+The pipeline model spends about 11 s on the states and 33 s on the liveness property. The whole script, with generation and compilation, takes about 56 s.
+
+Results with the eviction guard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-guard`` checks both models with the guard of the guard revision. It runs the same script with constants replaced in the checked copies (MURPHI_CONST), each set in a folder of its own under build/guard/murphi. Guards 1 and 2 run at the scale above. A guard of 3 cannot run there, because the guard lines and the window must fit in the ring (GUARD + 4 <= 32 at full size, GUARD + 2 <= 4 in the model): the message model deadlocks and in the pipeline model a hold outlasts its bound. Guard 3 therefore runs on a ring of six lines (two banks of three slots, an outstanding limit of six), where a hold may take more messages and cycles. Its bounds are 44 messages and 13 ready cycles, the smallest that pass (43 and 12 fail).
+
+Run by ``make model-guard MURPHI_THREADS=2`` (6 min 10 s in all), and the guard of 3 at the models' own scale by run.sh with MURPHI_CONST="GUARD=3":
+
+========  =====  ====  ==========  ============  ======  ==================================
+model     guard  ring  states      rules fired   time    verdict
+========  =====  ====  ==========  ============  ======  ==================================
+messages  1      4     40,827      123,516       4 s     no error
+pipeline  1      4     145,442     1,384,976     64 s    no error
+messages  2      4     39,184      118,405       4 s     no error
+pipeline  2      4     141,692     1,358,432     61 s    no error
+messages  3      6     135,139     421,849       19 s    no error
+pipeline  3      6     376,872     3,854,976     188 s   no error
+messages  3      4     24,840                    2 s     deadlock
+pipeline  3      4     134,210                   47 s    hold outlasts its cycle bound
+========  =====  ====  ==========  ============  ======  ==================================
+
+Every cover point is reached in the passing runs, and the liveness property holds. On one thread the pipeline model at six lines took 287 s, close to the script's limit of five minutes, so ``make model-guard`` should not be run with fewer than two threads. At six lines the models keep their LAST_LINE of 9 and 7, which leaves no room for a jump of more than a ring past a full ring as at four lines. A restart past every line requested on a full ring is still reached. The full design's GUARD of 3 on its 32-line ring is therefore checked by the models only in this scaled form, and otherwise by the guard run of the testbench.
 
 Findings
 ~~~~~~~~
@@ -355,14 +390,14 @@ The register port is a four-phase request and acknowledge handshake on clk_hk. T
 * On the clk_core side, ``req_hk`` passes through a two-flop ``ore_sync``. When the synchronized request is high and ``ack_core`` is low, the access is made in that cycle and ``ack_core`` is set. A read captures the addressed register into a read-data register that has no reset. ``ack_core`` is cleared when the synchronized request is low.
 * Back on the clk_hk side, ``ack_core`` passes through a two-flop ``ore_sync``. reg_ack is a register set when ``req_hk`` and the synchronized acknowledge are high, and in the same edge reg_rdata takes the core's read data, which is stable by then. reg_ack is cleared when the synchronized acknowledge is low.
 
-Writes to set-up registers and coefficients while the engine is busy are acknowledged and have no effect, so a grid runs with the set-up that it started with. Reads are always allowed. The register map is in the interface specification.
+Writes to set-up registers and coefficients while the engine is busy are acknowledged and have no effect, so a grid runs with the set-up that it started with. STRIP_CTRL of the guard revision is not a set-up register and is written while busy too (Eviction guard). Reads are always allowed. The register map is in the interface specification.
 
 Resets
 ------
 
 rst_core_n and rst_hk_n are active low, asserted asynchronously and released through ``ore_reset_sync`` (two flops) in their own domains. A reset of one domain clears only that domain.
 
-* rst_core_n clears the engine, the ring state, the FIFO, the set-up registers and coefficients (to zero) and the core side of the handshake. The memory controller's fill and request ports and the DEM cache share this reset, and so must the compressor's pix\_ input, which drops a partial row segment. A row segment cut by a core reset is never completed.
+* rst_core_n clears the engine, the ring state, the FIFO, the set-up registers, coefficients and STRIP_CTRL (to zero) and the core side of the handshake. The memory controller's fill and request ports and the DEM cache share this reset, and so must the compressor's pix\_ input, which drops a partial row segment. A row segment cut by a core reset is never completed.
 * rst_hk_n clears the clk_hk side of the handshake, reg_ack and reg_rdata. The bus registers keep their contents.
 
 Minimum lengths: rst_core_n low for 12 clk_core cycles, which covers three clk_hk cycles so that the clk_hk side always sees the core's acknowledge fall, and rst_hk_n low for 4 clk_hk cycles. No port accepts a transfer while its logic is in reset: fill_tready, dem_tready and lreq_valid are low and pix_tvalid is low during a core reset and until its release has passed the synchronizer, and reg_ack is low during an hk reset.

@@ -10,13 +10,15 @@ Testbench
 
 clk_core runs at the period given by ``+period_ns`` (7.1428 ns by default). clk_hk runs at 20 ns and starts 3.3 ns in, so its edges drift across the clk_core cycle. scan_en, scan_mode and scan_in are held at zero.
 
+The same files build the testbench for either revision. The guard revision's build defines ``ORE_GUARD_REVISION`` (eco/design.json), which sets the reference model's parameter ``GUARD_REVISION`` and the register shadow's view of STRIP_CTRL. No file is edited to switch.
+
 Four models surround the design. The three stream models share rst_core_n with the engine, as the integration notes require.
 
 =====================  =====================================================================================
 model                  behaviour
 =====================  =====================================================================================
 ``ore_tb_memory``      takes line requests in order and returns 64 beats a line after a set latency. Request ready and beat gaps follow a seeded xorshift generator. Pixel k of line n of image i is a 12-bit hash of (i, n, k), and the upper four bits of each lane carry random values. It can misplace fill_tlast on one line.
-``ore_tb_dem_cache``   sends the tiles of a grid once each, in raster order, 256 quads a tile with dem_tlast on the last. Post heights come from one of seven terrain functions. Beat gaps and a pause before each tile are set per run, and it can misplace dem_tlast on one tile.
+``ore_tb_dem_cache``   sends the tiles of a grid once each, in raster order, 256 quads a tile with dem_tlast on the last. Post heights come from one of eight terrain functions. Beat gaps and a pause before each tile are set per run, and it can misplace dem_tlast on one tile.
 ``ore_tb_compressor``  takes pixels always, at a random rate, or with a stop after each pixel that begins 0 to 40 cycles after the transfer and lasts 3, 45, 130 or 170 cycles, so stops begin at every phase of the interval and meet every FIFO depth. It can also be stopped, or paced to one pixel in a set number of cycles.
 register driver        tasks in the testbench that make four-phase transfers on clk_hk. Inputs change at the falling edge of clk_hk and reg_req is held until reg_ack is seen, as software would.
 =====================  =====================================================================================
@@ -31,11 +33,12 @@ Besides the model comparison, the testbench checks:
 * every pixel of a grid whose cells are all outside the image equals BACKGROUND;
 * STATUS on every poll: CELLS lies between the pixels taken when the request rose and those taken when reg_ack rose plus the four that the output FIFO holds, BUSY is high while more than four pixels are still due and low once all are taken, and unlisted bits are zero;
 * STATUS at the end of a grid: BUSY low, CELLS equal to the cell count, and the framing bits as the stream faults of the run require;
-* read-back of every register against a shadow copy that follows the writes, the busy rule and the resets, with unlisted addresses and bits reading zero and STRIP_CTRL reading zero in the base revision;
+* read-back of every register against a shadow copy that follows the writes, the busy rule and the resets, with unlisted addresses and bits reading zero, and STRIP_CTRL reading zero in the base revision and following every write, busy or not, in the guard revision;
 * AXI4-Stream rules on lreq and pix (valid never withdrawn, data stable while waiting), pix_tdata[15:12] zero, requested lines within LAST_LINE, and at most 32 lines outstanding;
 * every line requested is delivered whole and taken by the engine by the end of the run (no fill beat dropped);
 * fill_tready, dem_tready, lreq_valid and pix_tvalid low while rst_core_n is low, and reg_ack low while rst_hk_n is low;
-* in the workload run, the same number of cycles between every pair of consecutive pixels.
+* in the workload run, the same number of cycles between every pair of consecutive pixels;
+* in the guard run, the lines refetched in each grid over the mesa: none where the lift is within the guard in effect, and some where it is larger (Eviction guard below).
 
 Every run has a watchdog on clk_core cycles, and every wait for a port has its own time-out. Each check above, except the data-stability rule of the streams, was seen to fail once on a copy of the model with a matching fault placed in both the reference and the design position, and the model comparison was seen to fail on a fault in the design position alone.
 
@@ -51,7 +54,7 @@ A hit needs the lowest window line at or above the oldest line held, so a window
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. All eleven runs together take 16 to 20 s of Verilator simulation on the RTL, depending on the load of the machine.
+Each run is selected with ``+test=NAME``. The base revision's configuration (signoff/ortho_engine.toml) has the first eleven runs below, and the guard revision's (signoff/ortho_engine_eco.toml) all twelve. The eleven took 16 to 25 s of Verilator simulation on the RTL and the twelve 21.7 to 23.9 s, depending on the load of the machine (sign-off's figure rtl_simulation_s).
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +108,10 @@ Each run is selected with ``+test=NAME``. All eleven runs together take 16 to 20
      - Random register contents, then each reset alone and both together at minimum length. An access held across each reset. A reset of each kind in each of 36 clk_core cycles from the request. A core reset in mid-row with the fill in mid-line and the DEM cache in mid-tile, then rows of another length. A housekeeping reset in mid-grid. A START held across a core reset, which runs a grid on the reset register file while the DEM cache offers a quad in the first cycle after the reset. A write and a read held past reg_ack, with the bus moved to another write, across a core reset.
      - the outcome of a reset in each phase of a transfer, domain separation, port silence during reset, row framing after a core reset
      - R9, R10, S5
+   * - guard
+     - Guard revision only. Thirteen grids over a mesa that lifts the window by one to three lines under each GUARD of 0 to 3, and by four lines under GUARD = 3. GUARD rewritten in back-to-back transfers through the grid of the misses run. A START with lines in flight and GUARD = 3 before plateaus that jump past the ring and onto a full ring. GUARD = 3 and a core reset in mid-image.
+     - eviction guard in the base update, STRIP_CTRL written while busy and during a hold, read-back, core reset clears GUARD
+     - E1, E3
 
 For a reset during a transfer the testbench expects the following, from the specification, section Resets. After a housekeeping reset a write always lands and a read returns the register. After a core reset, or both, the access counts only if reg_ack was seen after the core reset ended: a write then lands and a read returns zero. Otherwise the access was made before the reset, so a write is cleared by it and a read returns the old value. A transfer lasts at most 27 clk_core cycles from request to the fall of reg_ack, so the 36 offsets cover it.
 
@@ -139,6 +146,55 @@ no stop at the end of the first grid                        no START with both e
 
 A design that drops only the second entry keeps the head on the port, so only the count of restarts with both entries full finds it. The previous testbench passes all eleven runs on the first of these copies, because none of its runs has a request waiting on the port at a restart.
 
+Eviction guard
+~~~~~~~~~~~~~~
+
+The guard run checks the guard revision against the reference model and, apart from it, against the rule that a lift within the guard refetches nothing. Terrain 8 is a mesa 64 m high over posts x 6 to 10 and y 8 to 12, and the camera lifts the line there by exactly k lines (c = -1024 k on H, with H = h - 100). The line moves down half a line a row, and row 8 is on line 101 west of the mesa. The first full mesa row therefore lifts lo from 100 to 100 - k while base stands at 100 - GUARD. For k = 1 and GUARD = 2 this is the case of review finding E1 (lo from 100 to 99 with base at 98).
+
+The testbench counts the lines taken on the request port since each START, and calls a line taken a second time in the same grid a refetch. A grid fails if a lift within the guard in effect refetches any line or a larger lift refetches none. The guard in effect is zero in the base revision.
+
+Refetched lines of run ``test=guard`` in the guard revision's sign-off (lines requested in brackets):
+
+==========  ==============  ==============  ==============  ==============
+lift        GUARD = 0       GUARD = 1       GUARD = 2       GUARD = 3
+==========  ==============  ==============  ==============  ==============
+1 line      165 (204)       0 (38)          0 (37)          0 (36)
+2 lines     330 (369)       132 (170)       0 (37)          0 (36)
+3 lines     367 (406)       233 (271)       132 (169)       0 (36)
+4 lines                                                     132 (168)
+==========  ==============  ==============  ==============  ==============
+
+The run prints the refetches of the three lifts at GUARD = 0 and the refetches that each guard saves against them. Sign-off records them as figures of the guard revision:
+
+======================================  ======
+figure                                  value
+======================================  ======
+bench_refetches_guard0                  862
+bench_refetches_saved_guard1            497
+bench_refetches_saved_guard2            730
+bench_refetches_saved_guard3            862
+======================================  ======
+
+The rest of the run covers GUARD changes and the other ways of placing the ring:
+
+* The grid of the misses run, with STRIP_CTRL rewritten with 1, 0, 3 and 2 in turn in back-to-back transfers and read back after every eighth write. While the fill lags, base + 32 bounds the requests, so a changed guard moves the requests at once. The compressor is always ready, so a hold begins in the cycle after a push and the next pixel follows about 40 cycles after it ends. A write that ends more than 44 cycles before the next pixel, with no pixel since it began, was made during a hold. Of 496 writes, 174 were, and the run fails if none is.
+* A START with lines of that grid still in flight (the run fails if none is) and GUARD = 3, on plateaus (terrain 6, c = 565 on H) that move the window about 37 lines at rows 4 and 5, past every line requested, and about 28 lines at rows 10 and 11. At row 10 the ring is full with base three lines above the old window, so the new window's last three lines are the first beyond the ring and the hold must free them. A print added to a copy of the strip manager showed that compare once (l = 140, base = 108, fill_next = req_next = 140, no restart). It is not part of the run.
+* GUARD = 3, a grid started and a core reset after 100 pixels. STRIP_CTRL must then read zero, and a lift of one line must refetch (165 lines).
+
+Each of these changes was built into a copy of the testbench, the model or the patched RTL and failed the guard run:
+
+====================================================================  ============================================================
+change                                                                first failure of the guard run
+====================================================================  ============================================================
+model without the guard in its base update, against the patched RTL   lreq_valid differs at cycle 19,424, first grid with GUARD = 1
+guard left out of the base update of both RTL and model               165 lines refetched on a lift of one line within a guard of 1
+compare of both taking GUARD = 3 whatever STRIP_CTRL holds            no line refetched on a lift of one line above a guard of 0
+GUARD kept over a core reset in both                                  STRIP_CTRL reads 3 after the core reset, expected 0
+rewrite grid with a fast fill and no lift (testbench)                 no write of STRIP_CTRL fell in a hold
+====================================================================  ============================================================
+
+The first row is the failure that review finding E1 predicted. It shows first as lreq_valid, one grid before the lift of E1's case.
+
 Throughput figure
 -----------------
 
@@ -154,7 +210,7 @@ Limits
 
 * A stall can only begin in phase 0 of a slot, because ``hold`` is raised there and ``fifo_full_q`` rises only with a push in phase II-1. The backpressure run therefore varies the phase at which the compressor stops, and no stall falls between the two reads of a cell.
 * Pixel values are checked only by the model comparison. The independent checks cover counts, framing, BACKGROUND, registers and stream rules.
-* The eviction guard is not exercised. STRIP_CTRL is checked to read zero, as in the base revision.
+* The guard run belongs to the guard revision's configuration only. It was also built for the base revision and run once by hand, where it passes with every lift refetching and STRIP_CTRL reading zero.
 * Coverage is not yet part of CI. It joins at RTL freeze.
 
 Mutants
@@ -183,6 +239,37 @@ mutant                                                      verdict         test
 
 Each of the five was also applied by hand to a copy of the RTL and built into the testbench. The first three fail the runs named, through the model comparison, and the last two pass all eleven runs.
 
+Both revisions
+~~~~~~~~~~~~~~
+
+We ran the function checks of both configurations on the present RTL and testbench, the base with its eleven runs and the guard revision with twelve (``signoff run signoff/ortho_engine.toml --only design,bench,coverage,mutants -j 2`` and the same for signoff/ortho_engine_eco.toml, which ``make guard-checks`` runs).
+
+==================  ==================  ==================
+revision            all modules         control logic
+==================  ==================  ==================
+base                29 of 30            19 of 20
+guard               29 of 30            19 of 20
+==================  ==================  ==================
+
+Both draws are the same apart from the run that caught mutant 0, and the survivors are the two above. The draw put no mutant in the guard logic, which is a few expressions among some 40,000 cells, so we placed ten there by hand, each in a copy of the patched RTL, and ran the guard, registers and resets runs on it:
+
+======================================================================  ==============================================================
+mutant                                                                  first failure
+======================================================================  ==============================================================
+write enable of STRIP_CTRL stuck at 0                                   guard: reg_rdata differs at cycle 17,669
+write enable without the address compare                                guard: lreq_valid differs at cycle 2,212
+no core reset of GUARD                                                  guard: reg_rdata differs at cycle 249,716
+read-back bit 1 stuck at 0                                              guard: reg_rdata differs at cycle 28,537
+write data bit 0 stuck at 1                                             guard: reg_rdata differs at cycle 475
+``guard_above_base`` inverted in the select of base                     guard: lreq_valid differs at cycle 2,212
+``cfg_guard == 0`` stuck at 1 in ``guard_above_base``                   guard: lreq_valid differs at cycle 17,907
+bit 1 of GUARD stuck at 0 in lo - GUARD                                 guard: lreq_valid differs at cycle 32,853
+bit 0 of GUARD stuck at 1 in base + GUARD + 1                           guard: lreq_valid differs at cycle 32,852
+saturation of lo - GUARD at 0 removed                                   survives all three runs
+======================================================================  ==============================================================
+
+The last one cannot change an output. The select passes lo - GUARD only when l > base + GUARD + 1, that is when lo - GUARD > base >= 0, and then the subtraction does not wrap.
+
 Coverage
 --------
 
@@ -194,6 +281,17 @@ runs                lines                       branches
 ten runs            99.652 % (860 of 863)       99.211 % (377 of 380)
 eleven runs         99.884 % (862 of 863)       99.474 % (378 of 380)
 ==================  ==========================  ==========================
+
+Both revisions were measured again on the present RTL and testbench, with the runs of the mutants above.
+
+==================  ==========================  ==========================
+revision            lines                       branches
+==================  ==========================  ==========================
+base                99.884 % (862 of 863)       99.474 % (378 of 380)
+guard               99.885 % (868 of 869)       99.481 % (383 of 385)
+==================  ==========================  ==========================
+
+The guard revision reaches every line and branch that it adds. The unreached ones are the same in both and are listed below.
 
 The paced compressor of the wide run adds the push into the output FIFO in the cycle in which the head is taken with a second pixel waiting. Two branches and one line stay unreached:
 
