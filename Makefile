@@ -188,7 +188,7 @@ views: $(VIEWS_DIR)/$(DESIGN).sdc $(foreach corner,$(VIEW_CORNERS),$(call view_m
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them.
-CI_STEPS := ci-checks ci-xreset ci-flow ci-early ci-floorplan ci-scan assertions-bad
+CI_STEPS := ci-checks ci-xreset ci-flow ci-early ci-floorplan ci-scan assertions-bad guard-checks
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -287,6 +287,74 @@ assertions-bad-%: tests/cases/%.patch
 
 assertions-bad: $(foreach case,$(ASSERTION_CASES),assertions-bad-$(case))
 .PHONY: assertions-bad
+# EVICTION GUARD REVISION
+# The guard revision is the frozen RTL with eco/guard.patch applied to a copy in build/guard/rtl. The copy is
+# made afresh whenever rtl/ or the patch changes, and patch refuses a hunk that does not apply exactly.
+GUARD_BUILD := $(BUILD)/guard
+GUARD_PATCH := eco/guard.patch
+
+$(GUARD_BUILD)/rtl.sha256: FORCE
+	$(call update_stamp,$@,$(RTL_FILES) $(GUARD_PATCH),guard)
+
+$(GUARD_BUILD)/rtl/applied: $(GUARD_BUILD)/rtl.sha256
+	@rm -rf $(GUARD_BUILD)/rtl $(GUARD_BUILD)/patch
+	@mkdir -p $(GUARD_BUILD)/patch/rtl
+	@cp $(RTL_FILES) $(GUARD_BUILD)/patch/rtl/
+	@patch -d $(GUARD_BUILD)/patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -i $(abspath $(GUARD_PATCH)) \
+	  < /dev/null || { echo "guard-rtl: $(GUARD_PATCH) does not apply to rtl/"; exit 1; }
+	@mv $(GUARD_BUILD)/patch/rtl $(GUARD_BUILD)/rtl
+	@rm -rf $(GUARD_BUILD)/patch
+	@cp $< $@
+	@echo "guard-rtl: $(GUARD_PATCH) applied in $(GUARD_BUILD)/rtl"
+
+guard-rtl: $(GUARD_BUILD)/rtl/applied
+
+# Function checks of the guard revision through its own sign-off configuration, which names eco/design.json.
+GUARD_CONFIG := signoff/$(DESIGN)_eco.toml
+guard-checks: $(GUARD_BUILD)/rtl/applied
+	signoff run $(GUARD_CONFIG) -j $(THREADS) --only design,bench,coverage,mutants --out $(GUARD_BUILD)/signoff-function
+
+# Synthesis of the patched copy with the project's script, and the cell count of both revisions.
+GUARD_RTL_FILES := $(patsubst rtl/%,$(GUARD_BUILD)/rtl/%,$(RTL_FILES))
+GUARD_NETLIST := $(GUARD_BUILD)/synth/LANES$(LANES)/$(DESIGN).v
+
+$(GUARD_BUILD)/synth/LANES$(LANES)/inputs.sha256: FORCE | $(GUARD_BUILD)/rtl/applied
+	$(call update_stamp,$@,$(GUARD_RTL_FILES) design.json flow/synth.tcl flow/scan_map.v,LANES=$(LANES))
+
+$(GUARD_NETLIST): $(GUARD_BUILD)/synth/LANES$(LANES)/inputs.sha256
+	@echo "synth guard LANES=$(LANES)"
+	@start=$$(date +%s); \
+	LANES=$(LANES) OUT_DIR=$(@D) RTL_FILES="$(GUARD_RTL_FILES)" \
+	  yosys -c flow/synth.tcl -l $(@D)/synth.log > /dev/null \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
+
+synth-guard: $(GUARD_NETLIST)
+
+cell-count-guard: $(NETLIST) $(GUARD_NETLIST)
+	@{ echo "base revision"; tclsh scripts/count_cells.tcl $(SLOW_LIBS) -- $(patsubst %/,%,$(dir $(NETLIST))); \
+	  echo "guard revision"; tclsh scripts/count_cells.tcl $(SLOW_LIBS) -- $(patsubst %/,%,$(dir $(GUARD_NETLIST))); } \
+	  | tee $(GUARD_BUILD)/synth/cell_count.txt
+
+# Murphi models with the guard, outside CI like make model. Guards 1 and 2 run at the models' own scale.
+# A guard of 3 needs GUARD + 2 <= RING, so it runs on a ring of six lines in three slots a bank, where a
+# hold may take more messages and ready cycles than at four lines.
+GUARD_MURPHI_RING := RING=6 SLOTS=3 LIMIT=6 strip_messages.HOLD_BOUND=44 strip_pipeline.HOLD_BOUND=13
+model-guard:
+	@failed=0; \
+	for guard in 1 2; do \
+	  echo "guard $$guard"; \
+	  MURPHI_BUILD=$(GUARD_BUILD)/murphi/guard$$guard MURPHI_CONST="GUARD=$$guard" model/murphi/run.sh || failed=1; \
+	done; \
+	echo "guard 3, $(GUARD_MURPHI_RING)"; \
+	MURPHI_BUILD=$(GUARD_BUILD)/murphi/guard3 MURPHI_CONST="GUARD=3 $(GUARD_MURPHI_RING)" model/murphi/run.sh || failed=1; \
+	test $$failed -eq 0
+
+clean: clean-guard
+clean-guard:
+	rm -rf $(GUARD_BUILD)
+
+.PHONY: guard-rtl guard-checks synth-guard cell-count-guard model-guard clean-guard
 
 # SIGN-OFF
 # The whole sign-off run on the final database, then the project's own checks of what it does not measure.
