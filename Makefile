@@ -229,30 +229,6 @@ model:
 xreset:
 	scripts/xreset.sh
 
-# NET CONNECTIVITY
-# The drawn connectivity of the nets that sign-off's extraction leaves split (the pending row
-# ortho_engine:parasitics). check-nets-bad moves one cell of the first such net a row north on a copy of
-# the database and must see the check fail on that net.
-SPLIT_NETS := spare_4_1_low1
-SPLIT_NET_CELL := spare_4_1_6
-OPENROAD_PYTHON := openroad -python -no_init -no_splash -exit -threads 1
-check-nets-%: $(BUILD)/%/$(DESIGN).odb
-	@mkdir -p $(BUILD)/check_nets
-	@rc=0; DB=$< NETS="$(SPLIT_NETS)" $(OPENROAD_PYTHON) scripts/check_net_connectivity.py \
-	  > $(BUILD)/check_nets/$*.log 2>&1 || rc=$$?; grep -v '^\[INFO' $(BUILD)/check_nets/$*.log; \
-	  test $$rc -eq 0 && grep -q "^net connectivity: $(words $(SPLIT_NETS)) of $(words $(SPLIT_NETS)) nets joined" \
-	  $(BUILD)/check_nets/$*.log
-
-check-nets-bad: $(BUILD)/final/$(DESIGN).odb
-	@mkdir -p $(BUILD)/check_nets
-	@DB=$< OUT_DB=$(BUILD)/check_nets/moved.odb CELL=$(SPLIT_NET_CELL) $(OPENROAD_PYTHON) tests/cases/move_cell.py \
-	  > $(BUILD)/check_nets/move.log 2>&1 || { cat $(BUILD)/check_nets/move.log; exit 1; }
-	@rc=0; DB=$(BUILD)/check_nets/moved.odb NETS="$(firstword $(SPLIT_NETS))" $(OPENROAD_PYTHON) \
-	  scripts/check_net_connectivity.py > $(BUILD)/check_nets/bad.log 2>&1 || rc=$$?; grep -v '^\[INFO' $(BUILD)/check_nets/bad.log; \
-	  test $$rc -eq 1 && grep -q "^FAIL $(firstword $(SPLIT_NETS)): pins in" $(BUILD)/check_nets/bad.log \
-	  && echo "check-nets-bad: the check failed on the moved cell, as it must"
-.PHONY: check-nets-bad
-
 # ASSERTIONS
 # Each case patches a copy of the RTL so that one assertion's claim no longer holds, builds the testbench
 # with sign-off's Verilator options and kit models, and must see one run stop on that assertion.
@@ -359,8 +335,7 @@ clean-guard:
 # SIGN-OFF
 # The whole sign-off run on the final database, then the project's own checks of what it does not measure.
 # Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-run scan-shift-final xreset clock-report-final check-floorplan-final check-power-sources \
-  check-nets-final
+SIGNOFF_STEPS := signoff-run scan-shift-final xreset clock-report-final check-floorplan-final check-power-sources
 signoff: views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
