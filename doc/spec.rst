@@ -448,3 +448,65 @@ The period is 7.143 ns. With 0.2 ns of setup uncertainty and 5% derates, a regis
 The residency loop runs from the compare to the A_MEN and A_REN pins of every SRAM (0.375 ns setup) and to the stage clock-gate enables. Placement 2 showed the combinational compare 0.351 ns short at A_MEN, so ``hold`` is a register computed from the next-state values of the ring and window registers, and the loop is only the OR with ``fifo_full_q`` and the buffer tree that distributes ``stall``. The restart decision ends on the same pins through the fill's write enable, so it is a register loaded the same way. lreq_ready reaches only the registers of the request buffer, and no ring counter depends on it.
 
 Data transitions are limited to 1.2 ns in both modes, by set_max_transition in the SDC and by max_slew_ns in the sign-off configuration. Liberty bounds them only at 2.507 ns, the last index of its tables. Above the slow tables' 1.263 ns point a delay is interpolated across the widest step of the tables, and a net that slow is weak against noise. The limit keeps every net under that point, with 5% for what extraction adds to the flow's estimates. Liberty's fanout limit of 8 already binds every net, and the slow nets of the first full pass were slowed by load and wire rather than by fanout, so no tighter fanout limit is set.
+
+Constraints
+~~~~~~~~~~~
+
+Two modes are timed. In the functional mode (func) scan_mode and scan_en are held low by case analysis. In shift both are held high, both clocks run at 40 ns, and the resets are timed as ordinary inputs, because the bypass of ``ore_reset_sync`` takes them straight to the reset pins. Every exception has its reason written above it in the SDC.
+
+Every flop is a scan flop with an asynchronous reset pin (``sg13g2_sdfrbpq_1``, or its size 2 in the 12 places where repair resized it), and the pin is tied high where the RTL has no reset:
+
+========  =====  ====================================================================
+clock     flops  reset pin
+========  =====  ====================================================================
+clk_core  5,835  rst_core_n through ``u_core_reset``, or directly while scan_mode is high
+clk_core  2      rst_core_n (the two flops of ``u_core_reset``)
+clk_core  32     tied (``read_core``)
+clk_hk    36     rst_hk_n through ``u_hk_reset``, or directly while scan_mode is high
+clk_hk    2      rst_hk_n (the two flops of ``u_hk_reset``)
+clk_hk    41     tied (the bus registers)
+========  =====  ====================================================================
+
+The block also has 162 clock gates, and nine SRAMs with no reset pin.
+
+Endpoints under each exception
+''''''''''''''''''''''''''''''
+
+A path exception covers the endpoints of the paths that its -from, -to and -through select. The bound on a crossing and its hold cut select the same paths, so they cover the same endpoints and share a row below. Case analysis covers the pins with a setup or recovery check in the fanout of the port that it holds. The antenna diodes on those nets end the fanout too, but they have no check and are not counted.
+
+======  ================================  =========  ===========================================================================
+mode    exception                         endpoints  why that many
+======  ================================  =========  ===========================================================================
+both    scan_mode held                    5,873      The 5,871 reset pins behind the two bypasses, and the D pin of ``req_hk`` and the enable of ``u_bus_gate``, which the synchronized clk_hk reset qualifies.
+both    scan_en held                      6,110      The scan enable of each of the 5,948 flops and the test enable of each of the 162 clock gates.
+func    rst_core_n bound and hold cut     3          The reset pins of the two flops of ``u_core_reset``, and the input of its bypass multiplexer, where scan_mode = 0 ends the path.
+func    rst_hk_n bound and hold cut       3          The same in ``u_hk_reset``, whose bypass is a NAND gate.
+both    request bound and hold cut        1          The first flop of ``u_req_sync``.
+both    acknowledge bound and hold cut    1          The first flop of ``u_ack_sync``.
+both    bus registers to clk_core         2,575      Every register and clock-gate enable that an access writes or reads (next table).
+both    read data to clk_hk               32         reg_rdata.
+======  ================================  =========  ===========================================================================
+
+======================================================  =========
+reached from the bus registers in clk_core              endpoints
+======================================================  =========
+coefficient bits and the enables of the 80 word gates   2,000
+set-up register bits and the enables of their 11 gates  305
+read data and the enable of its gate                    33
+registers that a start loads or clears                  237
+======================================================  =========
+
+A start is decoded from the bus registers in the access cycle. The 237 are the sequencer's positions, counters and walk gate (176), the strip manager's fill pointers, discard count and restart, hold and anchored flags (42), the cell count (16), the two framing flags and dem_tready. The coefficient and set-up bits (2,214) take only bus data, so the 7 ns bound is the only check on them. The other 361 endpoints also have clk_core paths.
+
+No exception covers an endpoint outside its reason. Every path from the bus registers into clk_core passes through ``access``, or ends at a register whose clock gate ``access`` enables, and the bus registers change only while ``access`` is low. The read data reaches reg_rdata alone.
+
+The reset bounds stop at the synchronizers. The timer does not propagate through a flop's reset-to-output arc, and scan_mode = 0 closes the bypass, so the assertion reaches the flops of the domain untimed. Their release is timed as recovery and removal from the synchronizer's second flop, like any other path of the domain. The bypass input is an endpoint only because the bound has no -to.
+
+Sign-off's count
+''''''''''''''''
+
+Sign-off 7, in the record of release build 2, recorded 10,448 excepted endpoints of 37,074 timed endpoints. The first figure adds up the counts of the 20 path exceptions of both modes, 5,230 in func and 5,218 in shift. Each endpoint under a bound and its hold cut is therefore counted twice, and case analysis is left out. The distinct endpoints under a path exception are 2,615 in func and 2,609 in shift, 5,224 in all, or 14% of the timed ones.
+
+The timed endpoints are the distinct endpoints of each mode's late paths (setup, recovery and output), added over the modes, 18,538 in func and 18,536 in shift. The func mode has two more, the two bypass inputs. The 361 endpoints above appear in two path groups, so a count of paths instead of pins would give 18,899 and 18,897.
+
+All counts in this section were made by ``make exception-endpoints-final`` on the final database of the baseline rebuild of commit a8b6edb, whose exceptions are those of this revision. The placed and clock-tree databases of that rebuild give the same counts. On the same final database, ``signoff run --only exceptions`` recorded 10,448 excepted endpoints with the same count for each exception, and its audit of the late paths holds the 37,074 timed endpoints. An early sign-off run on the placed database gave the same two figures. The check fails when a count differs from flow/constraints/exception_endpoints.tsv, when an exception has no row there, and on an exception that it cannot count (clock groups, disabled arcs, logic constants). ``make exception-endpoints-bad`` adds the request flop to the bus registers on a copy of the func SDC, and the check fails on the two bus exceptions with 2,576 endpoints.
