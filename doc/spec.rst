@@ -509,4 +509,4 @@ Sign-off 7, in the record of release build 2, recorded 10,448 excepted endpoints
 
 The timed endpoints are the distinct endpoints of each mode's late paths (setup, recovery and output), added over the modes, 18,538 in func and 18,536 in shift. The func mode has two more, the two bypass inputs. The 361 endpoints above appear in two path groups, so a count of paths instead of pins would give 18,899 and 18,897.
 
-All counts in this section were made by ``make exception-endpoints-final`` on the final database of the baseline rebuild of commit a8b6edb, whose exceptions are those of this revision. The placed and clock-tree databases of that rebuild give the same counts. On the same final database, ``signoff run --only exceptions`` recorded 10,448 excepted endpoints with the same count for each exception, and its audit of the late paths holds the 37,074 timed endpoints. An early sign-off run on the placed database gave the same two figures. The check fails when a count differs from flow/constraints/exception_endpoints.tsv, when an exception has no row there, and on an exception that it cannot count (clock groups, disabled arcs, logic constants). ``make exception-endpoints-bad`` adds the request flop to the bus registers on a copy of the func SDC, and the check fails on the two bus exceptions with 2,576 endpoints.
+The path exceptions' counts are those that sign-off's exceptions check recorded for each SDC line, in ``signoff run --only exceptions`` on the final database of the baseline rebuild of commit a8b6edb, whose exceptions are those of this revision, and an early sign-off run on its placed database gave the same totals. The timed endpoints were counted in the same run's audit of the late paths. Sign-off does not count case analysis, so its two rows are the endpoints with a setup or recovery check among the fanout of the held port (OpenSTA's all_fanout -endpoints_only) on the same database, and the flop table counts that database's flops by clock and reset pin. The why of each row was read from the RTL and the endpoint lists, not proved.
