@@ -166,76 +166,142 @@ global_connect
 
 # LEGALIZATION
 # Every cell that the repair left alone is locked, so that only new and resized cells move.
-set locked {}
-dict for {name state} $before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
+proc legalize_repairs {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  dict for {name state} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign $state master location
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  lassign $state master location
-  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set start [clock seconds]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  flow_check_placement
+  puts "legalization: [llength $locked] cells locked, [expr {[clock seconds] - $start}] s"
 }
-set start [clock seconds]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-flow_check_placement
-puts "legalization: [llength $locked] cells locked, [expr {[clock seconds] - $start}] s"
 
 # CHANGED CELLS
-set after [instance_states]
-set added 0
-set resized 0
-set moved 0
-set rewired 0
-set displaced 0
-set touched_nets {}
-dict for {name state} $after {
-  lassign $state master location nets
-  if {![dict exists $before $name]} {
-    incr added
-    lappend touched_nets {*}[dict values $nets]
-    continue
-  }
-  lassign [dict get $before $name] old_master old_location old_nets
-  if {$location ne $old_location} {
-    incr displaced
-  }
-  if {$master ne $old_master || $location ne $old_location} {
-    if {$master ne $old_master} {
-      incr resized
-    } else {
-      incr moved
+# Returns the nets of every cell that was added, resized, moved or removed, and of every pin that moved to
+# another net.
+proc changed_nets {before} {
+  set after [instance_states]
+  set added 0
+  set resized 0
+  set moved 0
+  set rewired 0
+  set displaced 0
+  set touched_nets {}
+  dict for {name state} $after {
+    lassign $state master location nets
+    if {![dict exists $before $name]} {
+      incr added
+      lappend touched_nets {*}[dict values $nets]
+      continue
     }
-    lappend touched_nets {*}[dict values $old_nets] {*}[dict values $nets]
-    continue
+    lassign [dict get $before $name] old_master old_location old_nets
+    if {$location ne $old_location} {
+      incr displaced
+    }
+    if {$master ne $old_master || $location ne $old_location} {
+      if {$master ne $old_master} {
+        incr resized
+      } else {
+        incr moved
+      }
+      lappend touched_nets {*}[dict values $old_nets] {*}[dict values $nets]
+      continue
+    }
+
+    # A load moved to a new net touches only the two nets of that pin
+    set changed 0
+    foreach pin [lsort -unique [concat [dict keys $nets] [dict keys $old_nets]]] {
+      set new_net [expr {[dict exists $nets $pin] ? [dict get $nets $pin] : ""}]
+      set old_net [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+      if {$new_net ne $old_net} {
+        lappend touched_nets {*}[concat $new_net $old_net]
+        set changed 1
+      }
+    }
+    incr rewired $changed
+  }
+  set removed 0
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      incr removed
+      lappend touched_nets {*}[dict values [lindex $state 2]]
+    }
+  }
+  puts "changed cells: [expr {$added + $resized + $moved + $rewired + $removed}] ($added added, $resized resized,\
+    $moved moved, $rewired reconnected, $removed removed); $displaced existing cells changed location"
+  return $touched_nets
+}
+
+# ROUTING OF THE CHANGES
+# The router keeps a net's old wires, which no longer reach pins that were added, moved or resized, so
+# every touched net is routed again from its new guides. Rerouted long nets can break the antenna rule
+# again, so diodes are added and the nets routed again for up to three rounds.
+proc route_repairs {touched_nets round} {
+  set block [ord::get_db_block]
+  set reports [file join $::env(REPORT_DIR) reports]
+  set destroyed 0
+  foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "wires removed from $destroyed touched nets"
+
+  set start [clock seconds]
+  global_route -end_incremental -congestion_report_file [file join $reports eco_congestion_$round.rpt]
+  puts "incremental global route: [expr {[clock seconds] - $start}] s"
+
+  set start [clock seconds]
+  set drc_report [file join $reports eco_drc.rpt]
+  detailed_route -output_drc $drc_report -verbose 1
+  puts "detailed route: [expr {[clock seconds] - $start}] s"
+
+  set antenna_report [file join $reports eco_antenna.rpt]
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  set rounds 0
+  while {$antenna_nets > 0 && $rounds < 3} {
+    set start [clock seconds]
+    repair_antennas sg13g2_antennanp
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+    set antenna_nets [check_antennas -report_file $antenna_report]
+    incr rounds
+    puts "antenna round $rounds: [expr {[clock seconds] - $start}] s, $antenna_nets nets left"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "routing result, round $round: $violations violations, $antenna_nets antenna nets"
+  tee -file [file join $reports eco_wire_length.rpt] {report_wire_length -summary -detailed_route}
+  if {$violations > 0} {
+    error "detailed route left $violations violations, see $drc_report"
   }
 
-  # A load moved to a new net touches only the two nets of that pin
-  set changed 0
-  foreach pin [lsort -unique [concat [dict keys $nets] [dict keys $old_nets]]] {
-    set new_net [expr {[dict exists $nets $pin] ? [dict get $nets $pin] : ""}]
-    set old_net [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
-    if {$new_net ne $old_net} {
-      lappend touched_nets {*}[concat $new_net $old_net]
-      set changed 1
-    }
-  }
-  incr rewired $changed
-}
-set removed 0
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-    lappend touched_nets {*}[dict values [lindex $state 2]]
+  # A net left over the antenna rule is reported and left to sign-off's antenna check, as in the route stage
+  if {$antenna_nets > 0} {
+    puts "antenna: $antenna_nets nets still break the rule, see $antenna_report"
   }
 }
-puts "changed cells: [expr {$added + $resized + $moved + $rewired + $removed}] ($added added, $resized resized,\
-  $moved moved, $rewired reconnected, $removed removed); $displaced existing cells changed location"
+
+legalize_repairs $before
+set touched_nets [changed_nets $before]
 
 # Each net to route again gets a pin taken off and put back, which the incremental global route follows.
 foreach name $reroute_nets {
@@ -252,57 +318,7 @@ foreach name $reroute_nets {
   $inst setDoNotTouch $held
   lappend touched_nets $name
 }
-
-# The router keeps a net's old wires, which no longer reach pins that were added, moved or resized, so
-# every touched net is routed again from its new guides.
-set destroyed 0
-foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "wires removed from $destroyed touched nets"
-
-set start [clock seconds]
-global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
-puts "incremental global route: [expr {[clock seconds] - $start}] s"
-
-# DETAILED ROUTE
-set start [clock seconds]
-set drc_report [file join $reports eco_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
-puts "detailed route: [expr {[clock seconds] - $start}] s"
-
-# Rerouted long nets can break the antenna rule again, so repair and reroute up to three rounds.
-set antenna_report [file join $reports eco_antenna.rpt]
-set antenna_nets [check_antennas -report_file $antenna_report]
-set rounds 0
-while {$antenna_nets > 0 && $rounds < 3} {
-  set start [clock seconds]
-  repair_antennas sg13g2_antennanp
-  global_connect
-  detailed_route -output_drc $drc_report -verbose 1
-  set antenna_nets [check_antennas -report_file $antenna_report]
-  incr rounds
-  puts "antenna round $rounds: [expr {[clock seconds] - $start}] s, $antenna_nets nets left"
-}
-set violations [drt::detailed_route_num_drvs]
-puts "routing result: $violations violations, $antenna_nets antenna nets"
-tee -file [file join $reports eco_wire_length.rpt] {report_wire_length -summary -detailed_route}
-
-if {$violations > 0} {
-  error "detailed route left $violations violations, see $drc_report"
-}
-# A net left over the antenna rule is reported and left to sign-off's antenna check, as in the route stage.
-if {$antenna_nets > 0} {
-  puts "antenna: $antenna_nets nets still break the rule, see $antenna_report"
-}
+route_repairs $touched_nets 1
 
 flow_check_macros
 flow_check_supplies
@@ -331,21 +347,55 @@ proc split_nets {stage} {
   return $nets
 }
 
-read_corner_parasitics $::env(OUT_DB) after
-set split [split_nets after]
-puts "split nets after extraction: [llength $split] $split"
-if {[llength $split]} {
-  set log [file join $::env(REPORT_DIR) mend_wires.log]
-  if {[catch {exec env DB=$::env(OUT_DB) NETS=[join $split] openroad -python -no_init -no_splash -exit \
-      flow/mend_wires.py >& $log} message]} {
-    error "rewriting the split nets failed, see $log"
+proc extract_whole {stage} {
+  read_corner_parasitics $::env(OUT_DB) $stage
+  set split [split_nets $stage]
+  puts "split nets after extraction: [llength $split] $split"
+  if {[llength $split]} {
+    set log [file join $::env(REPORT_DIR) mend_wires.log]
+    if {[catch {exec env DB=$::env(OUT_DB) NETS=[join $split] openroad -python -no_init -no_splash -exit \
+        flow/mend_wires.py >& $log} message]} {
+      error "rewriting the split nets failed, see $log"
+    }
+    read_corner_parasitics $::env(OUT_DB) $stage
+    set still [split_nets $stage]
+    if {[llength $still]} {
+      error "nets still split after they were written again: $still"
+    }
+    puts "split nets written again as one tree: $split"
   }
-  read_corner_parasitics $::env(OUT_DB) after
-  set still [split_nets after]
-  if {[llength $still]} {
-    error "nets still split after they were written again: $still"
+}
+
+extract_whole after
+
+# SECOND ROUND
+# The repair counts antenna diodes as fanout, which sign-off does not, and it split three nets that had more
+# than eight loads only with their diodes. The one-drive buffers it added drove over a millimetre of routed
+# wire at up to 1.73 ns. New
+# nets are sized on the global route's estimate, so slew and capacitance are repaired again on the extracted
+# parasitics of the routed result, and the nets that this touches are routed again.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "slew and capacitance violators after round 1: $electrical"
+if {$electrical > 0} {
+  report_eco_timing round1
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(REPORT_DIR) after_$corner.spef]
   }
-  puts "split nets written again as one tree: $split"
+  set before [instance_states]
+  set start [clock seconds]
+  repair_design -slew_margin 10 -cap_margin 10
+  puts "repair design, round 2: [expr {[clock seconds] - $start}] s"
+  global_connect
+  legalize_repairs $before
+  route_repairs [changed_nets $before] 2
+
+  flow_check_macros
+  flow_check_supplies
+  flow_check_constraints
+  flow_save
+  extract_whole after
 }
 
 # TIMING AFTER THE ECO
