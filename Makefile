@@ -121,6 +121,34 @@ clock-report-%: $(BUILD)/%/$(DESIGN).odb
 	DB=$< CLOCK_REPORT=$(BUILD)/clock_report/$*.rpt \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
+# RESIDENCY LOOP
+# Setup slack at the slow corner from hold, restart and fifo_full_q to every pin that they freeze or enable in
+# the same cycle, against a margin of 0.5 ns. The route and eco databases are read with the eco stage's
+# extractions and the final one with sign-off's own. A stage with no SPEF here is timed on the placement
+# estimate. residency-loop-bad times the tree stage's database, which passes, with clk_core 1 ns shorter and
+# must see the check fail.
+LOOP_MARGIN := 0.5
+route_LOOP_SPEF := $(BUILD)/eco/before_slow.spef
+eco_LOOP_SPEF := $(BUILD)/eco/after_slow.spef
+final_LOOP_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+LOOP_SCRIPT := timeout 3600 openroad -no_init -no_splash -exit -threads 1 scripts/residency_loop.tcl
+
+residency-loop-%: $(BUILD)/%/$(DESIGN).odb
+	@mkdir -p $(BUILD)/residency_loop
+	@rc=0; DB=$< SPEF=$($*_LOOP_SPEF) MARGIN=$(LOOP_MARGIN) ANNOTATION_REPORT=$(BUILD)/residency_loop/$*_annotation.rpt \
+	  $(LOOP_SCRIPT) > $(BUILD)/residency_loop/$*.log 2>&1 || rc=$$?; cat $(BUILD)/residency_loop/$*.log; \
+	  test $$rc -eq 0 && grep -q '^PASS residency loop' $(BUILD)/residency_loop/$*.log
+
+residency-loop-bad: $(BUILD)/cts/$(DESIGN).odb
+	@mkdir -p $(BUILD)/residency_loop
+	@awk '/^set core_period [0-9.]+$$/ { $$3 = $$3 - 1; cut = 1 } { print } END { exit !cut }' $(SDC_FILE) \
+	  > $(BUILD)/residency_loop/short_period.sdc || { echo "residency-loop-bad: no core_period line in $(SDC_FILE)"; exit 1; }
+	@rc=0; DB=$< SPEF= MARGIN=$(LOOP_MARGIN) SDC_FILE=$(BUILD)/residency_loop/short_period.sdc $(LOOP_SCRIPT) \
+	  > $(BUILD)/residency_loop/bad.log 2>&1 || rc=$$?; grep -E '^(residency loop|FAIL|PASS)' $(BUILD)/residency_loop/bad.log; \
+	  test $$rc -eq 1 && grep -q '^FAIL [0-9]* endpoints under ' $(BUILD)/residency_loop/bad.log \
+	  && echo "residency-loop-bad: the check failed with clk_core 1 ns shorter, as it must"
+.PHONY: residency-loop-bad
+
 # FLOORPLAN AND SCAN TARGETS
 # Utilization, keep-outs, pins, macros and routing layers of a stage's database against the floorplan.
 check-floorplan-%: $(BUILD)/%/$(DESIGN).odb
@@ -246,8 +274,8 @@ check-nets-bad: $(BUILD)/final/$(DESIGN).odb
 # SIGN-OFF
 # The whole sign-off run on the final database, then the project's own checks of what it does not measure.
 # Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-run scan-shift-final xreset clock-report-final check-floorplan-final check-power-sources \
-  check-nets-final
+SIGNOFF_STEPS := signoff-run residency-loop-final scan-shift-final xreset clock-report-final check-floorplan-final \
+  check-power-sources check-nets-final
 signoff: views
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -264,6 +292,7 @@ clock-report-final: export SPEF := $(BUILD)/eco/after_slow.spef
 .PHONY: signoff-run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/scan_shift $(BUILD)/check_nets $(BUILD)/views $(foreach stage,$(STAGE_NAMES),$(BUILD)/$(stage))
+	rm -rf $(BUILD)/synth $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/scan_shift $(BUILD)/check_nets \
+	  $(BUILD)/residency_loop $(BUILD)/views $(foreach stage,$(STAGE_NAMES),$(BUILD)/$(stage))
 
 FORCE:

@@ -60,6 +60,6 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/ortho_engine.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through detailed placement (synthesis, floorplan, power grid, global placement with scan stitching, detailed placement), `signoff run --early` on the placed database, the floorplan target check and the scan shift simulation. The last line counts the steps that passed and failed.
 
-`make` builds the whole flow to GDS and the hand-off views (`build/views/`). `make signoff` then runs the whole `signoff run` on `build/final/ortho_engine.odb` and the project's own checks: the scan shift simulation, the four-state reset simulation, clk_core insertion delay and skew, the floorplan and scan targets, the IR feed points of signoff/power_sources.toml against the power grid, and the drawn connectivity of the nets that sign-off's extraction splits (`make check-nets-final`; `make check-nets-bad` sees it fail on a moved cell). Stages are `make synth`, `floorplan`, `pdn`, `place`, `detail`, `cts`, `route`, `eco` (repair on the routed database with sign-off's corner parasitics) and `final`; each writes `build/<stage>/ortho_engine.odb` and is redone when the content of its inputs changes. The flow runs at eight threads (`THREADS`), and its results repeat at a fixed thread count. Other targets: `make cell-count`, `make xreset`, `make model` (the Murphi models, outside CI), `make power-sources`, `make scan-shift-<stage>`, `make clock-report-<stage>`, `make check-floorplan-<stage>` and `make check-nets-<stage>`.
+`make` builds the whole flow to GDS and the hand-off views (`build/views/`). `make signoff` then runs the whole `signoff run` on `build/final/ortho_engine.odb` and the project's own checks: the scan shift simulation, the four-state reset simulation, clk_core insertion delay and skew, the floorplan and scan targets, the IR feed points of signoff/power_sources.toml against the power grid, the drawn connectivity of the nets that sign-off's extraction splits (`make check-nets-final`; `make check-nets-bad` sees it fail on a moved cell), and the residency loop's setup slack on sign-off's slow-corner parasitics (`make residency-loop-final`). Stages are `make synth`, `floorplan`, `pdn`, `place`, `detail`, `cts`, `route`, `eco` (repair on the routed database with sign-off's corner parasitics) and `final`; each writes `build/<stage>/ortho_engine.odb` and is redone when the content of its inputs changes. The flow runs at eight threads (`THREADS`), and its results repeat at a fixed thread count. Other targets: `make cell-count`, `make xreset`, `make model` (the Murphi models, outside CI), `make power-sources`, `make scan-shift-<stage>`, `make clock-report-<stage>`, `make check-floorplan-<stage>`, `make check-nets-<stage>` and `make residency-loop-<stage>`. The last times every endpoint that hold, restart and fifo_full_q reach in the same cycle at the slow corner, with the eco stage's extraction on the route and eco databases and the placement estimate before routing, and fails if any of them has less than 0.5 ns. `make residency-loop-bad` sees it fail with clk_core 1 ns shorter.
 
 Required tools: the machine's `signoff` command (version 1.6d), which is the project's sign-off, Yosys with its built-in `read_slang`, OpenROAD, KLayout with its Python module, Verilator 5, Icarus Verilog, jq, and rumur for `make model`. The IHP SG13G2 kit is read from `$PDK_ROOT` and OpenROAD's platform files from `$FLOW_HOME`, where they lie.
