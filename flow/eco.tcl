@@ -379,7 +379,10 @@ puts "slew and capacitance violators after round 1: $electrical"
 if {$electrical > 0} {
   report_eco_timing round1
   global_route -start_incremental
-  estimate_parasitics -global_routing
+
+  # The global routes no longer reach the pins that the first round added, and the resizer stopped on them
+  # (RSZ-0074), so nets that this round creates are estimated from placement.
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner [file join $::env(REPORT_DIR) after_$corner.spef]
   }
