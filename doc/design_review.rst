@@ -148,3 +148,55 @@ The plan for the eviction guard was reviewed later in the same way, against the 
      - serious
      - The ECO is sized from a synthesis of the patched RTL, and new cells are placed beside the strip manager.
      - ``make cell-count-guard``: 42,500 logic cells against 41,969 in the base netlist (+531), 5,950 flops against 5,948, and 704,643 um2 of cells against 700,760 um2 (+3,883 um2). The netlist is flat, so the difference also holds cells that the mapping moved elsewhere (211 of it are inverters), and it is larger than the review's estimate of some 150 cells. Placement of the new cells comes with the layout ECO.
+
+Closure of the base revision
+----------------------------
+
+The first full pass was read again as a receiving physical design team would read it, from the constraints, worst paths, layout picture, run records and pending list. Each row gives the finding, the change and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Sign-off's extraction split the spare tie net spare_4_1_low1 into two pieces, and the split had been put down to the extraction alone.
+     - moderate
+     - The router's wire is whole, and the wire ordering that the extraction runs before it extracts leaves the tie pin's path unjoined. The eco stage now counts the pieces of every net in its own extraction and writes a split net again as one ordered tree, marked as ordered. The reroute of every spare tie net is gone.
+     - runs/split-net.rst (decoded wire, ordering, resistors, rewrite on rebuild-1); sign-off 8 passes parasitics, and the pending row is removed.
+   * - C2
+     - Data nets were bounded only by Liberty's 2.507 ns table edge; the worst path of sign-off 6 had a 2.17 ns transition.
+     - serious
+     - A 1.2 ns limit in both modes and in the sign-off configuration, under the slow tables' 1.263 ns point (specification, Clocking and timing budget), repaired from placement on. The eco stage's repair split three nets whose loads passed eight only with their antenna diodes, and a second eco round repairs slew and capacitance on the extracted result.
+     - runs/transition-limit.rst: 106 nets over the limit before, none after placement and the tree. Sign-off 8 (single eco round) fails electrical on three nets, 19 pins, worst 1.705 ns.
+   * - C3
+     - The residency loop's 0.5 ns margin was measured only after the tree, on estimated parasitics.
+     - serious
+     - scripts/residency_loop.tcl (``make residency-loop-<stage>``, a step of ``make signoff``) times every endpoint that hold, restart and fifo_full_q reach, on the route, eco and final databases with the eco stage's or sign-off's slow extraction.
+     - runs/residency-loop.rst. Release build 3, final database with sign-off 8's SPEF: the loop's own paths +1.163 ns, clock-gate enables +0.759 ns, strip-bank A_MEN +0.237 ns on the fill's write path (open).
+   * - C4
+     - The two surviving mutants stood on claims that no test checked.
+     - minor
+     - Each claim is an assertion in the RTL (``no_stall_in_last_phase``, ``rounded_position_fixed``), evaluated in every bench run; the synthesized netlist is unchanged.
+     - ``make assertions-bad`` (a step of ``make ci``) sees each fail on a broken copy; verification plan, Mutants.
+   * - C5
+     - The locked 64,000 cells stood against the requirements' about 32,000.
+     - minor
+     - The specification plans about 40,000 logic cells at LANES = 2, with 64,000 as a ceiling for synthesis spread (Floorplan).
+     - runs/cell-count.rst; sign-off size passes (49,495 synthesized cells).
+   * - C6
+     - 10,448 of 37,074 timed endpoints are under an exception, with no account of why.
+     - moderate
+     - The specification's Constraints section gives the endpoints of each exception and why that many. None covers more than its reason.
+     - Sign-off's own per-exception counts on rebuild-1; specification, Constraints.
+
+Still open after this revision:
+
+* Residency loop: four strip-bank A_MEN pins at +0.237 to +0.296 ns on the fill's write path, against 0.5 ns (runs/residency-loop.rst).
+* Register area density: 60.0% against under 60% on release build 3, which leaves less room for the guard ECO's cells there.
+* Electrical: sign-off 8 fails on three nets; the eco stage's second round is the fix, and its release build had not finished.
+* The whole ``make signoff`` from a clean checkout of the closing commit, with runs/signoff.csv recorded from it.

@@ -29,6 +29,12 @@ eco-1              3706cf3 (328c0c5)      ECO, routed         +0.277     0.000  
 signoff-5          3706cf3 (112e17c)      sign-off            +0.378     0.000     +0.080        0         0         \-
 signoff-6          3706cf3 (112e17c)      sign-off            +0.378     0.000     +0.080        0         0         \-
 signoff-7          3706cf3 (c108d8f)      sign-off            +0.378     0.000     +0.080        0         0         \-
+rebuild-1          3706cf3 (a8b6edb)      ECO, routed         +0.277     0.000     +0.050        0         0         \-
+place-9            3706cf3 (004152b)      detailed placement  +0.012     0.000     not timed     \-        \-        1,435,509
+cts-5              3706cf3 (004152b)      clock tree          +0.272     0.000     +0.120        \-        \-        1,545,750
+route-6            3706cf3 (004152b)      detailed route      -0.329     -1.539    -0.030        0         0         \-
+eco-2              3706cf3 (004152b)      ECO, routed         +0.164     0.000     +0.054        \-        0         \-
+signoff-8          3706cf3 (004152b)      sign-off            +0.286     0.000     +0.079        0         0         \-
 =================  =====================  ==================  =========  ========  ============  ========  ========  ============
 
 Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-5, repeated by release build 2), and the routed layout is layout.png (the final database of release build 2, drawn by flow/picture.tcl with PICTURE_WIDTH=1200). The worst paths of sign-off 6 are in worst-paths.rst and the residency loop check on the tree, route, eco and final databases of the baseline rebuild of commit a8b6edb in residency-loop.rst. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
@@ -50,5 +56,8 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * signoff-5: the whole sign-off of the ECO database on a copy of release build 1; setup, slew and antenna pass, and one tie net is split by the extraction (signoff-5.rst).
 * signoff-6: release build 2, ``make signoff`` from a clean clone with the eco stage in the chain (signoff-6.rst).
 * signoff-7: the same build with the pending rows of commit c108d8f and ``--record``; SIGNOFF OPEN on the 'tool:' row alone (signoff-6.rst).
+* rebuild-1: a clean rebuild of commit a8b6edb to the final database, which repeats release build 2's flow, for the figures before the transition limit and the decoded wire of the split tie net (split-net.rst, transition-limit.rst, residency-loop.rst).
+* place-9, cts-5, route-6, eco-2: release build 3, ``make signoff`` on a clean clone of commit 004152b with the 1.2 ns transition limit (transition-limit.rst).
+* signoff-8: its whole sign-off; every check passes but electrical, on three nets that the eco stage's repair split (transition-limit.rst).
 
 From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.

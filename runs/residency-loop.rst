@@ -82,3 +82,20 @@ Open and unchecked
 * Timing uses the kit's slow Liberty, as the flow does, while sign-off times standard cells with the platform's copy. Sign-off's own slack on these endpoints was not compared.
 * Hold and the fast corner are not judged by this check.
 * The make targets were run with ``make -o`` on the copied databases, whose content stamps were not copied, so that no stage was rebuilt. The whole ``make signoff`` was not run, so the default SPEF path of the final target (build/signoff/ortho_engine/parasitics/slow_1p08V_125C.spef) was taken from the layout of the separate parasitics run and not seen written by a whole sign-off run.
+
+Release build 3
+---------------
+
+Release build 3 (a clean clone of commit 004152b, with the 1.2 ns transition limit) was checked on its final database with sign-off 8's own slow-corner SPEF, by scripts/residency_loop.tcl of commit 7115b54 called with that database and SPEF (its ``make signoff`` predates the script).
+
+==================  =========  ===============  ===============================================
+group               endpoints  worst (ns)       worst endpoint
+==================  =========  ===============  ===============================================
+SRAM enables        16         +0.237 (4)       u_strip.g_bank[0].u_sram.u_macro/A_MEN
+clock-gate enables  68         +0.759           u_seq.u_walk_gate.u_cell/GATE
+ring registers      114        +1.979           u_strip.read_due[2]_reg/D
+stage registers     178        +1.163           u_resamp.u_fifo.queue[28]_reg/D
+other SRAM inputs   19         +2.156           u_seq.u_dem_bank.u_macro/A_ADDR[2]
+==================  =========  ===============  ===============================================
+
+The check fails. The loop's own paths gained with the limit (+1.163 ns against +0.552 ns), and the clock-gate enables keep +0.759 ns. The A_MEN pins of banks 0, 1, 2 and 4 keep +0.237, +0.286, +0.287 and +0.296 ns, each on the fill's write path from ``u_strip.fill_next[1]_reg`` through the bank decode, the SRAM input buffer and the hold delay cell ahead of the pin. That path is a register-to-register path of one cycle, so it is timed and met at sign-off (+0.286 ns at bank 0's A_WEN is sign-off 8's worst path), but it is short of the loop's margin. The fix lies in the hold padding of the SRAM inputs and in the macros' clock arrival, which the tree stage sets, and needs a rebuild from the tree.
