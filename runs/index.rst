@@ -37,7 +37,7 @@ eco-2              3706cf3 (004152b)      ECO, routed         +0.164     0.000  
 signoff-8          3706cf3 (004152b)      sign-off            +0.286     0.000     +0.079        0         0         \-
 =================  =====================  ==================  =========  ========  ============  ========  ========  ============
 
-Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-5, repeated by release build 2), and the routed layout is layout.png (the final database of release build 2, drawn by flow/picture.tcl with PICTURE_WIDTH=1200). The worst paths of sign-off 6 are in worst-paths.rst and the residency loop check on the tree, route, eco and final databases of the baseline rebuild of commit a8b6edb in residency-loop.rst. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
+Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-5, repeated by release build 2), and the routed layout is layout.png (the final database of release build 2, drawn by flow/picture.tcl with PICTURE_WIDTH=1200). The worst paths of sign-off 8 are in worst-paths.rst and the residency loop check on the tree, route, eco and final databases of the baseline rebuild of commit a8b6edb in residency-loop.rst. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
 
 * place-1: first full netlist; the normalizer's operand decode fails (place-1.rst).
 * place-2: decode registered; the residency loop fails at the strip banks' A_MEN, which decides the registered hold (place-2.rst).
