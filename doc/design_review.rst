@@ -167,17 +167,17 @@ The first full pass was read again as a receiving physical design team would rea
      - Sign-off's extraction split the spare tie net spare_4_1_low1 into two pieces, and the split had been put down to the extraction alone.
      - moderate
      - The router's wire is whole, and the wire ordering that the extraction runs before it extracts leaves the tie pin's path unjoined. The eco stage now counts the pieces of every net in its own extraction and writes a split net again as one ordered tree, marked as ordered. The reroute of every spare tie net is gone.
-     - runs/split-net.rst (decoded wire, ordering, resistors, rewrite on rebuild-1); sign-off 8 passes parasitics, and the pending row is removed.
+     - runs/split-net.rst (decoded wire, ordering, resistors, rewrite on rebuild-1); sign-offs 8 and 9 pass parasitics, and the pending row is removed.
    * - C2
      - Data nets were bounded only by Liberty's 2.507 ns table edge; the worst path of sign-off 6 had a 2.17 ns transition.
      - serious
      - A 1.2 ns limit in both modes and in the sign-off configuration, under the slow tables' 1.263 ns point (specification, Clocking and timing budget), repaired from placement on. The eco stage's repair split three nets whose loads passed eight only with their antenna diodes, and a second eco round repairs slew and capacitance on the extracted result.
-     - runs/transition-limit.rst: 106 nets over the limit before, none after placement and the tree. Sign-off 8 (single eco round) fails electrical on three nets, 19 pins, worst 1.705 ns.
+     - runs/transition-limit.rst: 106 nets over the limit before, none after placement and the tree. Sign-off 8 (one eco round) failed electrical on three nets, 19 pins, worst 1.705 ns; sign-off 9 (release build 5, two rounds) passes it.
    * - C3
      - The residency loop's 0.5 ns margin was measured only after the tree, on estimated parasitics.
      - serious
      - scripts/residency_loop.tcl (``make residency-loop-<stage>``, a step of ``make signoff``) times every endpoint that hold, restart and fifo_full_q reach, on the route, eco and final databases with the eco stage's or sign-off's slow extraction.
-     - runs/residency-loop.rst. Release build 3, final database with sign-off 8's SPEF: the loop's own paths +1.163 ns, clock-gate enables +0.759 ns, strip-bank A_MEN +0.237 ns on the fill's write path (open).
+     - runs/residency-loop.rst. Release build 5, final database with sign-off 9's SPEF: the loop's own paths +1.163 ns, clock-gate enables +0.759 ns, strip-bank A_MEN +0.222 ns on the fill's write path (open).
    * - C4
      - The two surviving mutants stood on claims that no test checked.
      - minor
@@ -196,7 +196,6 @@ The first full pass was read again as a receiving physical design team would rea
 
 Still open after this revision:
 
-* Residency loop: four strip-bank A_MEN pins at +0.237 to +0.296 ns on the fill's write path, against 0.5 ns (runs/residency-loop.rst).
-* Register area density: 60.0% against under 60% on release build 3, which leaves less room for the guard ECO's cells there.
-* Electrical: sign-off 8 fails on three nets; the eco stage's second round is the fix, and its release build had not finished.
+* Residency loop: four strip-bank A_MEN pins at +0.222 to +0.272 ns on the fill's write path of release build 5, against 0.5 ns (runs/residency-loop.rst).
+* Register area density: 60.0% against under 60% on release builds 3 and 5, which leaves less room for the guard ECO's cells there.
 * The whole ``make signoff`` from a clean checkout of the closing commit, with runs/signoff.csv recorded from it.

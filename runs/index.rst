@@ -35,9 +35,11 @@ cts-5              3706cf3 (004152b)      clock tree          +0.272     0.000  
 route-6            3706cf3 (004152b)      detailed route      -0.329     -1.539    -0.030        0         0         \-
 eco-2              3706cf3 (004152b)      ECO, routed         +0.164     0.000     +0.054        \-        0         \-
 signoff-8          3706cf3 (004152b)      sign-off            +0.286     0.000     +0.079        0         0         \-
+eco-3              3706cf3 (284dd0f)      ECO, routed         +0.150     0.000     +0.054        \-        0         \-
+signoff-9          3706cf3 (19f57f8)      sign-off            +0.271     0.000     +0.079        0         0         \-
 =================  =====================  ==================  =========  ========  ============  ========  ========  ============
 
-Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-5, repeated by release build 2), and the routed layout is layout.png (the final database of release build 2, drawn by flow/picture.tcl with PICTURE_WIDTH=1200). The worst paths of sign-off 8 are in worst-paths.rst and the residency loop check on the tree, route, eco and final databases of the baseline rebuild of commit a8b6edb in residency-loop.rst. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
+Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-5, repeated by release build 2), and the routed layout is layout.png (the final database of release build 5, drawn by flow/picture.tcl with PICTURE_WIDTH=1200). The worst paths of sign-off 9 are in worst-paths.rst and the residency loop check on the tree, route, eco and final databases of the baseline rebuild of commit a8b6edb in residency-loop.rst. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
 
 * place-1: first full netlist; the normalizer's operand decode fails (place-1.rst).
 * place-2: decode registered; the residency loop fails at the strip banks' A_MEN, which decides the registered hold (place-2.rst).
@@ -59,5 +61,6 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * rebuild-1: a clean rebuild of commit a8b6edb to the final database, which repeats release build 2's flow, for the figures before the transition limit and the decoded wire of the split tie net (split-net.rst, transition-limit.rst, residency-loop.rst).
 * place-9, cts-5, route-6, eco-2: release build 3, ``make signoff`` on a clean clone of commit 004152b with the 1.2 ns transition limit (transition-limit.rst).
 * signoff-8: its whole sign-off; every check passes but electrical, on three nets that the eco stage's repair split (transition-limit.rst).
+* eco-3, signoff-9: release build 5, release build 3's databases in a clone of commit 284dd0f, whose ``make signoff`` reran the eco stage with its second round and everything after it (transition-limit.rst).
 
 From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.

@@ -99,3 +99,5 @@ other SRAM inputs   19         +2.156           u_seq.u_dem_bank.u_macro/A_ADDR[
 ==================  =========  ===============  ===============================================
 
 The check fails. The loop's own paths gained with the limit (+1.163 ns against +0.552 ns), and the clock-gate enables keep +0.759 ns. The A_MEN pins of banks 0, 1, 2 and 4 keep +0.237, +0.286, +0.287 and +0.296 ns, each on the fill's write path from ``u_strip.fill_next[1]_reg`` through the bank decode, the SRAM input buffer and the hold delay cell ahead of the pin. That path is a register-to-register path of one cycle, so it is timed and met at sign-off (+0.286 ns at bank 0's A_WEN is sign-off 8's worst path), but it is short of the loop's margin. The fix lies in the hold padding of the SRAM inputs and in the macros' clock arrival, which the tree stage sets, and needs a rebuild from the tree.
+
+Release build 5, with the eco stage's second round, gives on its final database and sign-off 9's slow SPEF: SRAM enables +0.222 ns (4 under the margin, banks 0, 4, 2 and 1), clock-gate enables +0.759 ns, ring registers +2.618 ns, stage registers +1.163 ns and other SRAM inputs +2.157 ns. The check fails on the same fill write path, and the loop's own paths keep +1.163 ns.

@@ -73,4 +73,4 @@ On the same route database, the rewritten net extracts as one piece of 16 resist
 
 The eco stage also no longer routes every spare tie net again. That step had been added for this net on the legalization diagnosis, and release builds 1 and 2 and the ECO trial kept the split with it.
 
-Release builds 3 and 5, with the 1.2 ns transition limit, place and route the spare groups differently, and their eco stages find no split net, so the rewrite does not act there. Sign-off 8 (release build 3) passes its parasitics check, and the pending row of the split net is removed.
+Release builds 3 and 5, with the 1.2 ns transition limit, place and route the spare groups differently, and their eco stages find no split net, so the rewrite does not act there. Sign-offs 8 and 9 pass their parasitics checks, and the pending row of the split net is removed.

@@ -53,4 +53,21 @@ The worst setup path of sign-off 8 is no longer a slow net. It runs from u_strip
                        0.1692    0.0012    8.1660 ^ u_strip.g_bank[0].u_sram.u_macro/A_WEN (RM_IHPSG13_1P_256x48_c2_bm_bist)
                                            0.2858   slack (MET)
 
-The fix for the three nets is a second round in the eco stage (commit 0979d1e): slew and capacitance are repaired again on the extracted parasitics of the routed result, and the touched nets are routed again.
+The fix for the three nets is a second round in the eco stage (commits 0979d1e and 284dd0f): slew and capacitance are repaired again on the extracted parasitics of the routed result, and the touched nets are routed again. Its first form estimated the new nets on the global routes, which no longer reached the pins that the first round had added, and the resizer stopped (RSZ-0074). New nets are now estimated from placement.
+
+Release build 5
+---------------
+
+Release build 5 took release build 3's databases up to the route stage into a clone of commit 284dd0f and ran ``make signoff THREADS=8``, which reran the eco stage and everything after it. The first round repeated release build 3's eco stage (250 changed cells, 28 pins on three nets over the limit). The second round repaired slew and capacitance on that extraction: 18 changed cells (2 added, 2 resized, 14 reconnected), one cell moved, five nets routed again, one antenna round, no router violation. Its extraction then found no net over the limit (``make transition-count``: none), and the flow read +0.150 ns of setup at the slow corner and +0.054 ns of hold at the fast one.
+
+======================  ======================  ======================
+figure                  sign-off 8              sign-off 9
+======================  ======================  ======================
+electrical              19 pins over            passes
+setup, func, slow       +0.286 ns               +0.271 ns
+setup, shift, slow      +1.062 ns               +1.062 ns
+hold                    +0.079 ns               +0.079 ns
+cell area               901,461 um2             901,514 um2
+wire length             2,965,555 um            2,965,941 um
+power (workload)        26.46 mW                26.47 mW
+======================  ======================  ======================

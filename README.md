@@ -14,53 +14,51 @@ The RTL is frozen at commit 3706cf3 (the two-entry line request buffer). At 52% 
 
 ## Targets and results
 
-The layout and sign-off figures come from release build 3 and its whole sign-off (signoff-8): `make signoff THREADS=8` on a clean clone of commit 004152b, which rebuilt the frozen RTL to GDS with the 1.2 ns data transition limit. Its eco stage ran a single repair round, and sign-off 8 failed only the electrical check, on three nets that the repair had split (runs/transition-limit.rst). Release build 5, which adds the eco stage's second round, was started on a copy of release build 3's databases and had not finished its sign-off when this README was written. The residency loop figures come from `make residency-loop-final` on release build 3's final database and sign-off 8's slow-corner SPEF, and the figures before the transition limit from rebuild-1, a clean rebuild of commit a8b6edb. The guard revision's figures are from `make guard-checks` (doc/verification.rst).
+The layout and sign-off figures come from release build 5 and its whole sign-off (signoff-9). Release build 3 is `make signoff THREADS=8` on a clean clone of commit 004152b, which rebuilt the frozen RTL to GDS with the 1.2 ns data transition limit (signoff-8). Release build 5 is a clone of commit 0979d1e with release build 3's build folder copied in, updated to commit 284dd0f after its first eco run stopped in the second round (RSZ-0074, runs/transition-limit.rst): its `make signoff THREADS=8` synthesized again (a netlist byte for byte the same), found the inputs of the floorplan to route stages unchanged, and reran the eco stage, now with its second round, and every step after it. Commit 19f57f8, which changes only the reset simulation's script, was pulled into that clone before the own checks ran. A clean checkout of the current commit has not been run through `make signoff`. The figures before the transition limit come from rebuild-1, a clean rebuild of commit a8b6edb, and the guard revision's figures from `make guard-checks` (doc/verification.rst).
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
-| clk_core period | 7.143 ns (140 MHz), 0.2 ns setup uncertainty, 5% OCV | +0.286 ns setup at the slow corner in the functional mode, +1.062 ns in shift mode | signoff-8 |
-| hold, both corners | no violation | +0.079 ns worst (fast corner) | signoff-8 |
-| data transition | 1.2 ns in both modes (specification, Clocking and timing budget) | 19 pins on three nets over, worst 1.705 ns; none at placement and after the tree | signoff-8, transition-limit.rst |
-| residency loop | 0.5 ns of slack to every SRAM and clock-gate enable | paths from hold, restart and fifo_full_q +1.163 ns; clock-gate enables +0.759 ns; strip-bank A_MEN on every path +0.237 ns, four banks under 0.5 ns, through the fill's write decode | residency-loop.rst |
-| clk_core insertion, skew | 2.7 ns, 0.6 ns at the slow corner | 2.393 ns, 0.583 ns (`make clock-report-final`) | release build 3 |
-| cycles per cell | 40 at most | 40.00 in one tile and 40.00 across tile changes | signoff-8, bench |
-| throughput | 3.5 Mcells/s at least | 3.50 Mcells/s | signoff-8 |
-| reference model | matched cycle for cycle | all eleven runs match, in RTL and on both netlists from four start states | signoff-8 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches (guard revision 99.9% and 99.5%) | signoff-8, guard-checks |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 in both revisions; the two survivors are backed by assertions | signoff-8, guard-checks |
-| cells | about 40,000 logic cells at LANES = 2, 64,000 at most | 41,969 logic cells, 49,495 synthesised cells with buffers | signoff-8 |
-| utilization | 52% at the start | 52.11% at floorplan, 57.5% placed | place-8, signoff-8 |
-| outline | 3:2, die area at most 2,820,000 um2 | core 2,018.40 x 1,345.68 um, die 2,049.12 x 1,375.92 um (2,819,425 um2) | signoff-8 |
-| module density | under 60% in the strip manager and register areas, for the ECO | strip manager 54.8%, registers 60.0% (19 of 47 bins over 60%) | release build 3, `make check-floorplan-final` |
-| scan | eight chains, no clock change | 7 chains on clk_core, 79 flops on clk_hk; shift simulation passes on the final database | release build 3 |
-| routing | no overflow, no DRC, no antenna | 0 overflow, 0 router violations, 0 antenna nets; sign-off routing and antenna pass | route-6, signoff-8 |
-| parasitics | every net extracted whole | every net whole; the split tie net of the first pass is mended in the eco stage | signoff-8, split-net.rst |
-| static IR drop | 3% per rail | 0.20% (2.43 mV) at 26.46 mW on the workload | signoff-8 |
-| DRC, LVS | clean | both pass (SRAMs as black boxes), with the 4 um macro keep-out | signoff-8 |
+| clk_core period | 7.143 ns (140 MHz), 0.2 ns setup uncertainty, 5% OCV | +0.271 ns setup at the slow corner in the functional mode, +1.062 ns in shift mode | signoff-9 |
+| hold, both corners | no violation | +0.079 ns worst (fast corner) | signoff-9 |
+| data transition | 1.2 ns in both modes (specification, Clocking and timing budget) | none over at sign-off; sign-off 8, with one eco round, had 19 pins on three nets over | signoff-9, transition-limit.rst |
+| residency loop | 0.5 ns of slack to every SRAM and clock-gate enable | paths from hold, restart and fifo_full_q +1.163 ns; clock-gate enables +0.759 ns; strip-bank A_MEN on every path +0.222 ns, four banks under 0.5 ns, through the fill's write decode | release build 5, residency-loop.rst |
+| clk_core insertion, skew | 2.7 ns, 0.6 ns at the slow corner | 2.394 ns, 0.584 ns (`make clock-report-final`) | release build 5 |
+| cycles per cell | 40 at most | 40.00 in one tile and 40.00 across tile changes | signoff-9, bench |
+| throughput | 3.5 Mcells/s at least | 3.50 Mcells/s | signoff-9 |
+| reference model | matched cycle for cycle | all eleven runs match, in RTL and on both netlists from four start states | signoff-9 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.5% of branches (guard revision 99.9% and 99.5%) | signoff-9, guard-checks |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 in both revisions; the two survivors are backed by assertions | signoff-9, guard-checks |
+| cells | about 40,000 logic cells at LANES = 2, 64,000 at most | 41,969 logic cells, 49,495 synthesised cells with buffers | signoff-9 |
+| utilization | 52% at the start | 52.11% at floorplan, 57.5% placed | place-8, signoff-9 |
+| outline | 3:2, die area at most 2,820,000 um2 | core 2,018.40 x 1,345.68 um, die 2,049.12 x 1,375.92 um (2,819,425 um2) | signoff-9 |
+| module density | under 60% in the strip manager and register areas, for the ECO | strip manager 54.8%, registers 60.0% (19 of 47 bins over 60%) | release build 5, `make check-floorplan-final` |
+| scan | eight chains, no clock change | 7 chains on clk_core, 79 flops on clk_hk; shift simulation passes on the final database | release build 5 |
+| routing | no overflow, no DRC, no antenna | 0 overflow, 0 router violations, 0 antenna nets; sign-off routing and antenna pass | route-6, eco-3, signoff-9 |
+| parasitics | every net extracted whole | every net whole; the split tie net of the first pass is mended in the eco stage | signoff-9, split-net.rst |
+| static IR drop | 3% per rail | 0.20% (2.43 mV) at 26.47 mW on the workload | signoff-9 |
+| DRC, LVS | clean | both pass (SRAMs as black boxes), with the 4 um macro keep-out | signoff-9 |
 
 ## Status
 
-The design is not signed off. Sign-off 8 on release build 3 ends SIGNOFF FAIL on the electrical check alone, and two of the project's own checks fail on that build: the residency loop at four strip-bank enables and the register area's density. The second eco round that answers the electrical check is in the flow but its release build had not finished.
+Sign-off 9 on release build 5 ends SIGNOFF PASS: all 30 checks that apply pass, with the 1.2 ns transition limit, DRC and LVS among them. The design is still not closed, because two of the project's own checks in the same `make signoff` fail (5 passed, 2 failed): the residency loop at four strip-bank enables and the register area's density. Release build 5 also reused release build 3's databases up to the route stage, so a clean checkout of the current commit has not yet been run through `make signoff`.
 
 Closed:
 - Specification, interface, review tables, Murphi models, reference model, full-size RTL and testbench (eleven runs), with coverage, mutants and the assertions behind the two survivors in CI.
 - RTL freeze at 3706cf3, with the outline above.
-- Scan chains, clock tree within its targets, routing, the eco stage on the routed database, fill, GDS and hand-off views.
+- Scan chains, clock tree within its targets, routing, the eco stage on the routed database in two rounds, fill, GDS and hand-off views.
 - The split tie net: found in the wire ordering that the extraction runs, and mended by the eco stage (runs/split-net.rst); the 'tool:' row is removed.
 - The 1.2 ns transition limit in both modes and in sign-off (runs/transition-limit.rst), the planned size of about 40,000 logic cells, and the endpoints under each exception with their reasons (specification, Constraints).
 - The guard revision's RTL patch, reference model, testbench runs (twelve, with the guard run), coverage, mutants, Murphi runs with guards 1 to 3 and sign-off configuration for its function checks.
 
 Open:
-- Electrical: three nets over 1.2 ns after the eco stage (sign-off 8). The eco stage's second round is the fix; its release build was not finished.
-- Residency loop: the strip banks' A_MEN pins keep +0.237 to +0.296 ns on the fill's write path, which a hold delay cell and an early macro clock shorten (runs/residency-loop.rst). The loop's own paths keep +1.163 ns.
+- Residency loop: the strip banks' A_MEN pins keep +0.222 to +0.272 ns on the fill's write path, which a hold delay cell and an early macro clock shorten (runs/residency-loop.rst). The loop's own paths keep +1.163 ns.
 - Register area density 60.0% against under 60% (`make check-floorplan-final`), which leaves less room for the ECO's cells there.
-- runs/signoff.csv is still that of sign-off 7; sign-off 8's figures lie within its 2% and its record check passed.
-- A clean checkout of the current commit has not been run through `make signoff`.
+- A clean-checkout `make signoff` of the closing commit.
 - The guard revision's layout ECO, views and hand-off notes.
 
-signoff/pending holds two rows: the electrical miss of sign-off 8, and the two surviving mutants, whose check passes.
+signoff/pending holds one row, the two surviving mutants, whose check passes. The two own checks above are not sign-off checks, so they are listed here and in the design review.
 
-Weaknesses known: the flow times standard cells with the kit's Liberty while sign-off uses the platform's older copy, and the resizer counts antenna diodes as fanout while sign-off does not.
+Weaknesses known: the flow times standard cells with the kit's Liberty while sign-off uses the platform's older copy, and the resizer counts antenna diodes as fanout while sign-off does not (the eco stage's second round repairs what that causes).
 
 ## Use
 
