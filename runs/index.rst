@@ -61,6 +61,6 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * rebuild-1: a clean rebuild of commit a8b6edb to the final database, which repeats release build 2's flow, for the figures before the transition limit and the decoded wire of the split tie net (split-net.rst, transition-limit.rst, residency-loop.rst).
 * place-9, cts-5, route-6, eco-2: release build 3, ``make signoff`` on a clean clone of commit 004152b with the 1.2 ns transition limit (transition-limit.rst).
 * signoff-8: its whole sign-off; every check passes but electrical, on three nets that the eco stage's repair split (transition-limit.rst).
-* eco-3, signoff-9: release build 5, release build 3's databases in a clone of commit 284dd0f, whose ``make signoff`` reran the eco stage with its second round and everything after it (transition-limit.rst).
+* eco-3, signoff-9: SIGNOFF PASS; runs/signoff.csv was then renewed from the same build with ``--only bench,size,placement,routing,power,slack,exceptions --record``. Release build 5, release build 3's databases in a clone of commit 284dd0f, whose ``make signoff`` reran the eco stage with its second round and everything after it (transition-limit.rst).
 
 From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.

@@ -14,7 +14,7 @@ The RTL is frozen at commit 3706cf3 (the two-entry line request buffer). At 52% 
 
 ## Targets and results
 
-The layout and sign-off figures come from release build 5 and its whole sign-off (signoff-9). Release build 3 is `make signoff THREADS=8` on a clean clone of commit 004152b, which rebuilt the frozen RTL to GDS with the 1.2 ns data transition limit (signoff-8). Release build 5 is a clone of commit 0979d1e with release build 3's build folder copied in, updated to commit 284dd0f after its first eco run stopped in the second round (RSZ-0074, runs/transition-limit.rst): its `make signoff THREADS=8` synthesized again (a netlist byte for byte the same), found the inputs of the floorplan to route stages unchanged, and reran the eco stage, now with its second round, and every step after it. Commit 19f57f8, which changes only the reset simulation's script, was pulled into that clone before the own checks ran. A clean checkout of the current commit has not been run through `make signoff`. The figures before the transition limit come from rebuild-1, a clean rebuild of commit a8b6edb, and the guard revision's figures from `make guard-checks` (doc/verification.rst).
+The layout and sign-off figures come from release build 5 and its whole sign-off (signoff-9). Release build 3 is `make signoff THREADS=8` on a clean clone of commit 004152b, which rebuilt the frozen RTL to GDS with the 1.2 ns data transition limit (signoff-8). Release build 5 is a clone of commit 0979d1e with release build 3's build folder copied in, updated to commit 284dd0f after its first eco run stopped in the second round (RSZ-0074, runs/transition-limit.rst): its `make signoff THREADS=8` synthesized again (a netlist byte for byte the same), found the inputs of the floorplan to route stages unchanged, and reran the eco stage, now with its second round, and every step after it. Commit 19f57f8, which changes only the reset simulation's script, was pulled into that clone before the own checks ran. runs/signoff.csv was renewed from the same build by `signoff run --only bench,size,placement,routing,power,slack,exceptions --record`, which wrote 14 figures; timed_endpoints keeps sign-off 7's 37,074, which no check of that run computes and which sign-off 9's record check matched. A clean checkout of the current commit has not been run through `make signoff`. The figures before the transition limit come from rebuild-1, a clean rebuild of commit a8b6edb, and the guard revision's figures from `make guard-checks` (doc/verification.rst).
 
 | target | specification | measured | where |
 | --- | --- | --- | --- |
