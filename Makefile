@@ -85,7 +85,7 @@ place_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 detail_SCRIPTS := flow/detail_place.tcl
 cts_SCRIPTS := flow/cts.tcl
 route_SCRIPTS := flow/route.tcl
-eco_SCRIPTS := flow/eco.tcl flow/mend_wires.py scripts/spef_net_pieces.py
+eco_SCRIPTS := flow/eco.tcl flow/eco_steps.tcl flow/mend_wires.py scripts/spef_net_pieces.py
 final_SCRIPTS := flow/final.tcl
 
 stage_script = $(firstword $($(1)_SCRIPTS))
