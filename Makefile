@@ -36,6 +36,7 @@ export SHIFT_SDC := flow/constraints/shift.sdc
 CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC)
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_FLAGS ?=
 
 .PHONY: all synth cell-count flow ci model xreset signoff clean FORCE
 all: views
@@ -377,8 +378,21 @@ cell-count-guard: $(NETLIST) $(GUARD_NETLIST)
 	  | tee $(GUARD_BUILD)/synth/cell_count.txt
 
 # LAYOUT ECO
-# The points whose function differs between the two syntheses are found with the registers as cut points.
+# The guard layout is patched from the base revision's final database (GUARD_BASE_DB). The points whose
+# function differs between the two syntheses are found with the registers as cut points, and the eco
+# script copies the guard netlist's cones of those points into the database, places and routes them. The
+# finishing stage's own script then fills and streams the result, and at most GUARD_MOVE_LIMIT cells of
+# the start may have moved.
+GUARD_BASE_DB ?= $(BUILD)/final/$(DESIGN).odb
 GUARD_POINTS := $(GUARD_BUILD)/points/points.txt
+GUARD_ECO_DB := $(GUARD_BUILD)/eco/$(DESIGN).odb
+GUARD_FINAL_DB := $(GUARD_BUILD)/final/$(DESIGN).odb
+GUARD_CHAINS := $(GUARD_BUILD)/eco/reports/scan_chains.txt
+GUARD_MOVE_LIMIT := 300
+# The guard layout runs at a thread count of its own, so that it repeats exactly whatever THREADS built the base
+GUARD_THREADS := 4
+GUARD_SPARE_REACH := 50
+MOVES_CHECK = openroad -no_init -no_splash -exit -threads 1 scripts/check_moves.tcl
 
 $(GUARD_BUILD)/points/inputs.sha256: FORCE | $(NETLIST) $(GUARD_NETLIST)
 	$(call update_stamp,$@,$(NETLIST) $(GUARD_NETLIST) flow/eco_points.tcl $(SLOW_LIBS),points)
@@ -391,7 +405,47 @@ $(GUARD_POINTS): $(GUARD_BUILD)/points/inputs.sha256
 
 guard-points: $(GUARD_POINTS)
 
-# The point search must name exactly the two registers whose D nets a copy of the base netlist swaps.
+$(GUARD_BUILD)/eco/inputs.sha256: FORCE | $(GUARD_BASE_DB) $(GUARD_POINTS)
+	$(call update_stamp,$@,$(GUARD_BASE_DB) $(GUARD_NETLIST) $(GUARD_POINTS) flow/guard_eco.tcl flow/guard_route.tcl \
+	  flow/guard_steps.tcl flow/eco_steps.tcl flow/checks.tcl flow/mend_wires.py scripts/spef_net_pieces.py $(CONSTRAINTS), \
+	  moves=$(GUARD_MOVE_LIMIT) spares=$(GUARD_SPARE_REACH))
+
+# The patch and the routing run in two sessions, with the patched database between them.
+$(GUARD_ECO_DB): $(GUARD_BUILD)/eco/inputs.sha256
+	@echo "guard eco: flow/guard_eco.tcl and flow/guard_route.tcl on $(GUARD_BASE_DB)"
+	@start=$$(date +%s); \
+	IN_DB=$(GUARD_BASE_DB) PATCHED_DB=$(@D)/patched.odb REPORT_DIR=$(@D) GUARD_NETLIST=$(GUARD_NETLIST) \
+	  POINTS_FILE=$(GUARD_POINTS) MOVE_LIMIT=$(GUARD_MOVE_LIMIT) SPARE_REACH=$(GUARD_SPARE_REACH) \
+	  openroad -no_init -no_splash -exit -threads $(GUARD_THREADS) flow/guard_eco.tcl > $(@D)/guard_eco.log 2>&1 \
+	  || { tail -n 30 $(@D)/guard_eco.log; exit 1; }; \
+	IN_DB=$(@D)/patched.odb OUT_DB=$@ REPORT_DIR=$(@D) POINTS_FILE=$(GUARD_POINTS) MOVE_LIMIT=$(GUARD_MOVE_LIMIT) \
+	  openroad -no_init -no_splash -exit -threads $(GUARD_THREADS) flow/guard_route.tcl > $(@D)/guard_route.log 2>&1 \
+	  || { tail -n 30 $(@D)/guard_route.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
+	@test -s $@ || { echo "guard eco: no database written"; exit 1; }
+
+$(GUARD_BUILD)/final/inputs.sha256: FORCE | $(GUARD_ECO_DB)
+	$(call update_stamp,$@,$(GUARD_ECO_DB) $(final_SCRIPTS) flow/checks.tcl scripts/check_moves.tcl flow/guard_steps.tcl \
+	  $(CONSTRAINTS),final)
+
+$(GUARD_FINAL_DB): $(GUARD_BUILD)/final/inputs.sha256
+	@echo "guard final: $(call stage_script,final)"
+	@start=$$(date +%s); \
+	IN_DB=$(GUARD_ECO_DB) OUT_DB=$@ REPORT_DIR=$(@D) \
+	  openroad -no_init -no_splash -exit -threads $(GUARD_THREADS) $(call stage_script,final) > $(@D)/final.log 2>&1 \
+	  || { tail -n 30 $(@D)/final.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
+	@DB=$@ START_LIST=$(GUARD_BUILD)/eco/reports/base_instances.txt MOVE_LIMIT=$(GUARD_MOVE_LIMIT) $(MOVES_CHECK) \
+	  > $(@D)/moves.log 2>&1 || { tail -n 5 $(@D)/moves.log; exit 1; }
+	@grep -E '^/|^PASS' $(@D)/moves.log
+
+guard-layout: $(GUARD_FINAL_DB)
+
+guard-scan-shift: $(GUARD_FINAL_DB)
+	SCAN_SHIFT_OUT=$(GUARD_BUILD)/scan_shift scripts/scan_shift.sh $< $(GUARD_CHAINS)
+
+# The point search must name exactly the two registers whose D nets a copy of the base netlist swaps, and
+# the move check must fail when every instance of the start is listed one unit to the east.
 SWAPPED_REGISTERS := u_strip.base[0]_reg u_strip.base[1]_reg
 guard-points-bad: $(NETLIST)
 	@mkdir -p $(GUARD_BUILD)/points_bad
@@ -407,6 +461,61 @@ guard-points-bad: $(NETLIST)
 	@cat $(GUARD_BUILD)/points_bad/points.txt
 	@printf 'changed %s.D\n' $(foreach register,$(SWAPPED_REGISTERS),'$(register)') | cmp -s - $(GUARD_BUILD)/points_bad/points.txt \
 	  && echo "guard-points-bad: the swapped D pins are the only points found, as they must be"
+
+guard-moves-bad: $(GUARD_FINAL_DB)
+	@awk '{ $$(NF - 1) += 1; print }' $(GUARD_BUILD)/eco/reports/base_instances.txt > $(GUARD_BUILD)/final/shifted_instances.txt
+	@rc=0; DB=$< START_LIST=$(GUARD_BUILD)/final/shifted_instances.txt MOVE_LIMIT=$(GUARD_MOVE_LIMIT) $(MOVES_CHECK) \
+	  > $(GUARD_BUILD)/final/moves_bad.log 2>&1 || rc=$$?; grep -E '^/|^FAIL|^PASS' $(GUARD_BUILD)/final/moves_bad.log; \
+	  test $$rc -eq 1 && grep -q '^FAIL moved cells' $(GUARD_BUILD)/final/moves_bad.log \
+	  && echo "guard-moves-bad: the check failed on the shifted start list, as it must"
+
+# GUARD VIEWS AND SIGN-OFF
+# The guard revision's views come from the same rules as the base's, pointed at its final database. Its
+# sign-off runs the whole signoff run of its own configuration and the project's own checks on its database,
+# with the chain file that its eco step traced and the guard RTL for the four-state reset simulation.
+GUARD_VIEWS_DIR := $(GUARD_BUILD)/views
+GUARD_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+GUARD_FLOORPLAN_DB ?= $(BUILD)/floorplan/$(DESIGN).odb
+GUARD_SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)_eco/parasitics/slow_1p08V_125C.spef
+
+guard-views: $(GUARD_FINAL_DB)
+	@$(MAKE) --no-print-directory views VIEWS_DB=$(GUARD_FINAL_DB) VIEWS_DIR=$(GUARD_VIEWS_DIR)
+
+GUARD_SIGNOFF_STEPS := signoff-run-guard residency-loop-guard guard-scan-shift xreset-guard clock-report-guard \
+  check-floorplan-guard
+signoff-guard: guard-views
+	@passed=0; failed=0; \
+	for step in $(GUARD_SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run-guard: $(GUARD_FINAL_DB)
+	signoff run $(GUARD_SIGNOFF_CONFIG) -j $(THREADS) -D base_db=$(GUARD_BASE_DB) $(SIGNOFF_FLAGS)
+
+residency-loop-guard: $(GUARD_FINAL_DB)
+	@mkdir -p $(GUARD_BUILD)/residency_loop
+	@test -s $(GUARD_SIGNOFF_SPEF) || { echo "residency-loop-guard: $(GUARD_SIGNOFF_SPEF) is missing, run signoff-run-guard first"; exit 1; }
+	@rc=0; DB=$< SPEF=$(GUARD_SIGNOFF_SPEF) MARGIN=$(LOOP_MARGIN) \
+	  ANNOTATION_REPORT=$(GUARD_BUILD)/residency_loop/final_annotation.rpt \
+	  $(LOOP_SCRIPT) > $(GUARD_BUILD)/residency_loop/final.log 2>&1 || rc=$$?; cat $(GUARD_BUILD)/residency_loop/final.log; \
+	  test $$rc -eq 0 && grep -q '^PASS residency loop' $(GUARD_BUILD)/residency_loop/final.log
+
+xreset-guard: $(GUARD_BUILD)/rtl/applied
+	XRESET_OUT=$(GUARD_BUILD)/xreset scripts/xreset.sh $(GUARD_RTL_FILES)
+
+clock-report-guard: $(GUARD_FINAL_DB)
+	@mkdir -p $(GUARD_BUILD)/clock_report
+	DB=$< SPEF=$(GUARD_BUILD)/eco/after_slow.spef CLOCK_REPORT=$(GUARD_BUILD)/clock_report/final.rpt \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+check-floorplan-guard: $(GUARD_FINAL_DB)
+	FLOORPLAN_DB=$(GUARD_FLOORPLAN_DB) PLACED_DB=$< CHECK_STAGE=final \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: guard-views signoff-guard $(GUARD_SIGNOFF_STEPS)
 
 # Murphi models with the guard, outside CI like make model. Guards 1 and 2 run at the models' own scale.
 # A guard of 3 needs GUARD + 2 <= RING, so it runs on a ring of six lines in three slots a bank, where a
@@ -430,7 +539,8 @@ clean: clean-guard
 clean-guard:
 	rm -rf $(GUARD_BUILD)
 
-.PHONY: guard-rtl guard-checks synth-guard cell-count-guard model-guard clean-guard guard-points guard-points-bad
+.PHONY: guard-rtl guard-checks synth-guard cell-count-guard model-guard clean-guard guard-points guard-layout \
+  guard-scan-shift guard-points-bad guard-moves-bad
 
 # SIGN-OFF
 # The whole sign-off run on the final database, then the project's own checks of what it does not measure.
@@ -447,10 +557,17 @@ signoff: views
 	test $$failed -eq 0
 
 signoff-run: $(BUILD)/final/$(DESIGN).odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clock-report-final: export SPEF := $(BUILD)/eco/after_slow.spef
 .PHONY: signoff-run
+
+# RELEASE
+# Both revisions with sign-off's release bars, each followed by its own checks
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff-guard SIGNOFF_FLAGS=--release
+.PHONY: release
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/scan_shift $(BUILD)/check_nets \
