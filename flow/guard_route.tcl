@@ -48,6 +48,38 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -start_incremental
+
+# The incremental global route leaves out a net that has no wire when it starts, so every net that the
+# patch session created is made again here under its own name and takes over its pins. Without this the
+# patch's 704 new nets stayed open, while detailed route reported no violation.
+set renewed 0
+foreach name $touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set net_held [$net isDoNotTouch]
+  $net rename ${name}_unrouted
+  set fresh [odb::dbNet_create $block $name]
+  $fresh setSigType SIGNAL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $fresh
+    $inst setDoNotTouch $held
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh setDoNotTouch $net_held
+  incr renewed
+}
+puts "new nets made again for the global route: $renewed"
+
 set clock_nets {}
 foreach name $touched_nets {
   set net [$block findNet $name]
@@ -71,6 +103,7 @@ foreach name $touched_nets {
 }
 puts "clock nets routed again: $clock_nets"
 route_repairs $touched_nets 1
+check_all_routed
 flow_check_macros
 flow_check_supplies
 flow_check_constraints
@@ -118,6 +151,7 @@ if {$electrical > 0} {
   global_connect
   legalize_repairs $round_start
   route_repairs [changed_nets $round_start] 2
+  check_all_routed
   flow_check_macros
   flow_check_supplies
   flow_check_constraints

@@ -183,3 +183,21 @@ proc release {held} {
   }
 }
 
+
+# Every signal net with a driver and a load must have a wire after detailed route, which reports an open
+# net as no violation
+proc check_all_routed {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  puts "nets without a wire: [llength $open]"
+  if {[llength $open]} {
+    error "[llength $open] nets were not routed, among them [lrange $open 0 4]"
+  }
+}
