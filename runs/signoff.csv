@@ -32,4 +32,6 @@ ortho_engine_eco,period_ns,7.1428
 ortho_engine_eco,power_mw,24.4871
 ortho_engine_eco,setup_slack_ns,0.05529
 ortho_engine_eco,synth_cells,50028
+ortho_engine_eco,throughput_mcells_per_s,3.50003
+ortho_engine_eco,timed_endpoints,37086
 ortho_engine_eco,wire_length_um,3.03609e+06
