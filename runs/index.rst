@@ -74,5 +74,8 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * cts-6, cts-7: the tree stage on copies of release build 5's detail database, with the SRAM hold delay on the short inputs of the gate ahead of the pin (cts-6) and with buf_8 leaf buffers as well (cts-7) (cts-6.rst).
 * route-7, eco-4, signoff-10: release build 6, ``make signoff`` on a clean clone of commit 9f0695a; SIGNOFF FAIL on one flop's clock slew (157.84 ps against 150 ps) and on the record of cell area and power, which the buf_8 leaves lowered (cts-6.rst, residency-loop.rst). runs/signoff.csv was recorded again from it.
 * cts-8, route-8, eco-5, signoff-11: release build 7, ``make signoff`` on a clean clone of commit 5d1bc5c, with the clock slew repair after the last legalization; commits 683cc6a and be0ad23 (configuration and record only) were pulled in before its sign-off step (cts-6.rst, residency-loop.rst). runs/signoff.csv was then recorded from it, and its views were published in views/base.
+* guard-eco-1, guard-eco-2: the guard layout ECO (``make guard-layout``) on release build 7's final database, before and after the routing of the patch's new nets was fixed (commit 7667797); guard-signoff-1 is ``--only parasitics,routing,slack,electrical,frozen,equiv`` on guard-eco-2, which passes all six (guard-eco.rst).
+* cts-9, route-9, eco-6, signoff-12, signoff-13: release build 8, ``make signoff`` on a clean clone of commit 5efeea7, the build of release 1.0. Its tree stage did not repeat release build 7's. signoff-12 (``--release``) failed only the record check on setup slack (+0.065 ns against +0.450 ns), and signoff-13, after the figure was recorded from the same build, ends SIGNOFF PASS (release-1.0.rst).
+* guard-eco-3, guard-signoff-2: the guard layout and its whole sign-off with the release bars on release build 8 (guard-eco.rst, release-1.0.rst).
 
 From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.
