@@ -389,7 +389,7 @@ GUARD_ECO_DB := $(GUARD_BUILD)/eco/$(DESIGN).odb
 GUARD_FINAL_DB := $(GUARD_BUILD)/final/$(DESIGN).odb
 GUARD_CHAINS := $(GUARD_BUILD)/eco/reports/scan_chains.txt
 GUARD_MOVE_LIMIT := 300
-# The guard layout runs at a thread count of its own, so that it repeats exactly whatever THREADS built the base
+# The guard layout runs at a thread count of its own, so that THREADS does not change it
 GUARD_THREADS := 4
 GUARD_SPARE_REACH := 50
 MOVES_CHECK = openroad -no_init -no_splash -exit -threads 1 scripts/check_moves.tcl

@@ -122,7 +122,7 @@ Second reading
 Review of the eviction guard
 ----------------------------
 
-The plan for the eviction guard was reviewed later in the same way, against the requirements' late change and the specification, RTL, model, flow and run records of the first full pass. The rows below are those that the guard revision's RTL, model, testbench and synthesis answer. E2 and E4 concern the layout ECO and get their rows with it.
+The plan for the eviction guard was reviewed later in the same way, against the requirements' late change and the specification, RTL, model, flow and run records of the first full pass. E1, E3 and E5 are answered by the guard revision's RTL, model, testbench and synthesis, and E2, E4 and the layout part of E3 and E5 by its layout ECO.
 
 .. list-table::
    :header-rows: 1
@@ -138,16 +138,26 @@ The plan for the eviction guard was reviewed later in the same way, against the 
      - serious
      - The reference model takes the guard in its base update and STRIP_CTRL in its register map, both chosen by the bench build. The register shadow follows STRIP_CTRL. The guard run lifts the window by G and G + 1 lines for G = 1 to 3 (E1's case among them), jumps past and onto a full ring at GUARD = 3 and checks that a core reset clears GUARD. Guard 3 runs on a larger Murphi ring.
      - ``guard`` on the guard revision passes, and fails at cycle 19,424 against a model without the guard. Coverage 99.885% of lines and 99.481% of branches, mutants 29 of 30 and 19 of 20, with no mutant of the draw in the guard logic, so ten were placed there by hand (verification plan, Eviction guard and Mutants). Murphi: guards 1 and 2 at the models' scale and guard 3 on a ring of six lines pass ``make model-guard`` (specification, Protocol model check).
+   * - E2
+     - The 0.5 ns loop margin is measured only at the tree stage (+0.534 ns with estimated parasitics), and the worst loop path crosses nets that lost 0.45 to 0.53 ns between estimate and sign-off in earlier runs. The ECO cannot place the loop again to win it back.
+     - serious
+     - One committed script (``make residency-loop-<stage>``) times the loop on the route, eco and final databases with the eco stage's or sign-off's slow-corner extraction, and ``make residency-loop-guard`` does the same on the guard database with its own sign-off's SPEF. Each fails under 0.5 ns.
+     - ``make residency-loop-guard`` on release build 8's guard database with guard-signoff-3's slow-corner SPEF: SRAM enables +0.571 ns, clock-gate enables +0.529 ns, paths from the loop registers +1.307 ns, no endpoint under 0.5 ns. The base revision of the same build: +0.581, +0.599 and +1.352 ns (runs/release-1.0.rst).
    * - E3
      - STRIP_CTRL written through a clock gate of its own, as the set-up registers are, needs one more gate on the frozen tree, late by its own delay against 0.476 ns of skew, and an enable-flop ECO would not match a gated register in the patched RTL.
      - serious
      - STRIP_CTRL is an ungated clk_core register with a write enable, two flops and their select, as the specification states.
-     - RTL part: the synthesis of the patched RTL (``make synth-guard``) clocks both ``u_regs.cfg_guard`` flops from clk_core and keeps 162 clock gates, as the base does. Equivalence and skew of the guard database come with the layout ECO.
-   * - E5
-     - The patch brings back the guard logic that synthesis removed in the base (saturating subtract, 17-bit sum and compare, 16-bit select), which the spare groups near the strip manager cannot build.
+     - RTL part: the synthesis of the patched RTL (``make synth-guard``) clocks both ``u_regs.cfg_guard`` flops from clk_core and keeps 162 clock gates, as the base does. Layout part: both flops hang on the register port's leaf clknet_leaf_82_clock_trunk_2_regs, which had two sinks, with no clock cell added. Sign-off's frozen check of the clock tree passes with the two flops as its only exception, and clk_core skew is 0.586 ns on the guard database against 0.587 ns on the base (``make clock-report-guard``).
+   * - E4
+     - The scan shift simulation reads the placement stage's chain file, so any flop added to a chain makes it fail, and two flops in a middle chain break the stitcher's balance of one flop (837 against 834).
      - serious
-     - The ECO is sized from a synthesis of the patched RTL, and new cells are placed beside the strip manager.
-     - ``make cell-count-guard``: 42,500 logic cells against 41,969 in the base netlist (+531), 5,950 flops against 5,948, and 704,643 um2 of cells against 700,760 um2 (+3,883 um2). The netlist is flat, so the difference also holds cells that the mapping moved elsewhere (211 of it are inverters), and it is larger than the review's estimate of some 150 cells. Placement of the new cells comes with the layout ECO.
+     - The STRIP_CTRL flops stand beside the register port and join the shortest clk_core chain. The ECO traces the chains of the patched database into a chain file of its own, which the guard database's shift simulation reads.
+     - ``make guard-scan-shift`` on release build 8's guard database: the flops took positions 837 and 838 of chain 3 (840 flops), and all eight chains shift with no wrong bit (runs/guard-eco.rst).
+   * - E5
+     - The patch brings back the guard logic that synthesis removed in the base (saturating subtract, 17-bit sum and compare, 16-bit select), which the spare groups near the strip manager cannot build. The base eco stage's log counts a cell whose master and place both changed only as resized, so it does not bound the moved instances.
+     - serious
+     - The ECO is sized from a synthesis of the patched RTL, and new cells are placed beside the strip manager with every existing cell locked. The stage counts every instance of the start whose place changed, whatever its master, and fails above 300, and sign-off's cells_moved goal bounds the same figure.
+     - ``make cell-count-guard``: 42,500 logic cells against 41,969 in the base netlist (+531), 5,950 flops against 5,948, and 704,643 um2 of cells against 700,760 um2 (+3,883 um2). The netlist is flat, so the difference also holds cells that the mapping moved elsewhere (211 of it are inverters), and it is larger than the review's estimate of some 150 cells. Layout: the ECO copies 600 cone cells, 32 of them onto spare cells within 50 um, sweeps 206 old cells and legalizes with every existing cell locked. Nine cells of the start moved (the stage's own count and sign-off's cells_moved agree), against the limit of 300 (runs/guard-eco.rst).
 
 Closure of the base revision
 ----------------------------
@@ -199,4 +209,4 @@ The first full pass was read again as a receiving physical design team would rea
      - Leaf buffers that drive only flops are buf_8. The tree stage's clock slew repair now judges 130 ps at the slow-corner estimate and runs again after the last legalization, since release build 6 left one flop at 157.84 ps.
      - runs/cts-6.rst: register area 56.8%, cell area -35,300 um2, power -2.07 mW, skew 0.566 ns (release build 6); signoff-10 failed clock slew on one pin, and release build 7 (signoff-11) passes clock slew and every other check: SIGNOFF PASS.
 
-Still open after this revision: the guard revision's layout ECO (rows E2 to E5 of its review wait for it), its sign-off and views, and release 1.0.
+The guard revision's layout ECO answers rows E2 to E5, and release build 8 signs off both revisions (runs/release-1.0.rst).

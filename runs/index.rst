@@ -76,6 +76,6 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * cts-8, route-8, eco-5, signoff-11: release build 7, ``make signoff`` on a clean clone of commit 5d1bc5c, with the clock slew repair after the last legalization; commits 683cc6a and be0ad23 (configuration and record only) were pulled in before its sign-off step (cts-6.rst, residency-loop.rst). runs/signoff.csv was then recorded from it, and its views were published in views/base.
 * guard-eco-1, guard-eco-2: the guard layout ECO (``make guard-layout``) on release build 7's final database, before and after the routing of the patch's new nets was fixed (commit 7667797); guard-signoff-1 is ``--only parasitics,routing,slack,electrical,frozen,equiv`` on guard-eco-2, which passes all six (guard-eco.rst).
 * cts-9, route-9, eco-6, signoff-12, signoff-13: release build 8, ``make signoff`` on a clean clone of commit 5efeea7, the build of release 1.0. Its tree stage did not repeat release build 7's. signoff-12 (``--release``) failed only the record check on setup slack (+0.065 ns against +0.450 ns), and signoff-13, after the figure was recorded from the same build, ends SIGNOFF PASS (release-1.0.rst).
-* guard-eco-3, guard-signoff-2: the guard layout and its whole sign-off with the release bars on release build 8 (guard-eco.rst, release-1.0.rst).
+* guard-eco-3, guard-signoff-2, guard-signoff-3: the guard layout and its whole sign-off with the release bars on release build 8. guard-signoff-2 failed only the record check, on two figures that runs/signoff.csv did not yet hold, and guard-signoff-3 repeated it after they were recorded (guard-eco.rst, release-1.0.rst).
 
 From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.
