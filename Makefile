@@ -8,6 +8,9 @@ LANES := $(shell sed -n 's/.*parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' rtl
 endif
 THREADS ?= 8
 SYNTH_THREADS ?= 4
+# Layout and view steps always run at this thread count, whatever THREADS gives sign-off, because the
+# timer's and the router's results can depend on it.
+override LAYOUT_THREADS := 8
 BUILD := build
 
 # KIT
@@ -99,8 +102,8 @@ $(BUILD)/$(1)/inputs.sha256: FORCE | $(or $(2),$(NETLIST))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 	@echo "$(1): $(call stage_script,$(1))"
-	@IN_DB=$(2) OUT_DB=$$@ REPORT_DIR=$(BUILD)/$(1) \
-	  openroad -no_init -no_splash -exit -threads $(THREADS) $(call stage_script,$(1)) \
+	@IN_DB=$(2) OUT_DB=$$@ REPORT_DIR=$(BUILD)/$(1) THREADS=$(LAYOUT_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) $(call stage_script,$(1)) \
 	  > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/$(1).log; exit 1; }
 	@test -s $$@ || { echo "$(1): no database written"; exit 1; }
 
@@ -182,7 +185,6 @@ check-power-sources: $(BUILD)/pdn/$(DESIGN).odb
 # corner's libraries loaded, so that no corner's delays leak into another's model.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_DB ?= $(BUILD)/final/$(DESIGN).odb
-VIEWS_THREADS ?= $(THREADS)
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_CORNERS := slow typical fast
 slow_VIEW_LIBS := $(SLOW_LIBS)
@@ -197,8 +199,8 @@ $(VIEWS_DIR)/logs/$(1).sha256: FORCE | $(VIEWS_DB)
 
 $(call view_model,$(1)): $(VIEWS_DIR)/logs/$(1).sha256
 	@echo "views: $(1) timing model and parasitics"
-	@IN_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) REPORT_DIR=$(VIEWS_DIR)/logs VIEWS_CORNER=$(1) \
-	  openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views_liberty.tcl \
+	@IN_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) REPORT_DIR=$(VIEWS_DIR)/logs VIEWS_CORNER=$(1) THREADS=$(LAYOUT_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) flow/views_liberty.tcl \
 	  > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rule,$(corner))))
@@ -208,8 +210,8 @@ $(VIEWS_DIR)/logs/views.sha256: FORCE | $(VIEWS_DB)
 
 $(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_DIR)/logs/views.sha256 $(call view_model,slow) $(call view_model,fast)
 	@echo "views: abstract, netlists and constraints"
-	@IN_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
-	  openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/views.tcl \
+	@IN_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(LAYOUT_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) flow/views.tcl \
 	  > $(VIEWS_DIR)/logs/views.log 2>&1 || { tail -n 30 $(VIEWS_DIR)/logs/views.log; exit 1; }
 
 views: $(VIEWS_DIR)/$(DESIGN).sdc $(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner)))
@@ -389,8 +391,6 @@ GUARD_ECO_DB := $(GUARD_BUILD)/eco/$(DESIGN).odb
 GUARD_FINAL_DB := $(GUARD_BUILD)/final/$(DESIGN).odb
 GUARD_CHAINS := $(GUARD_BUILD)/eco/reports/scan_chains.txt
 GUARD_MOVE_LIMIT := 300
-# The guard layout runs at a thread count of its own, so that THREADS does not change it
-GUARD_THREADS := 4
 GUARD_SPARE_REACH := 50
 MOVES_CHECK = openroad -no_init -no_splash -exit -threads 1 scripts/check_moves.tcl
 
@@ -415,11 +415,11 @@ $(GUARD_ECO_DB): $(GUARD_BUILD)/eco/inputs.sha256
 	@echo "guard eco: flow/guard_eco.tcl and flow/guard_route.tcl on $(GUARD_BASE_DB)"
 	@start=$$(date +%s); \
 	IN_DB=$(GUARD_BASE_DB) PATCHED_DB=$(@D)/patched.odb REPORT_DIR=$(@D) GUARD_NETLIST=$(GUARD_NETLIST) \
-	  POINTS_FILE=$(GUARD_POINTS) MOVE_LIMIT=$(GUARD_MOVE_LIMIT) SPARE_REACH=$(GUARD_SPARE_REACH) \
-	  openroad -no_init -no_splash -exit -threads $(GUARD_THREADS) flow/guard_eco.tcl > $(@D)/guard_eco.log 2>&1 \
+	  POINTS_FILE=$(GUARD_POINTS) MOVE_LIMIT=$(GUARD_MOVE_LIMIT) SPARE_REACH=$(GUARD_SPARE_REACH) THREADS=$(LAYOUT_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) flow/guard_eco.tcl > $(@D)/guard_eco.log 2>&1 \
 	  || { tail -n 30 $(@D)/guard_eco.log; exit 1; }; \
 	IN_DB=$(@D)/patched.odb OUT_DB=$@ REPORT_DIR=$(@D) POINTS_FILE=$(GUARD_POINTS) MOVE_LIMIT=$(GUARD_MOVE_LIMIT) \
-	  openroad -no_init -no_splash -exit -threads $(GUARD_THREADS) flow/guard_route.tcl > $(@D)/guard_route.log 2>&1 \
+	  THREADS=$(LAYOUT_THREADS) openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) flow/guard_route.tcl > $(@D)/guard_route.log 2>&1 \
 	  || { tail -n 30 $(@D)/guard_route.log; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
 	@test -s $@ || { echo "guard eco: no database written"; exit 1; }
@@ -431,8 +431,8 @@ $(GUARD_BUILD)/final/inputs.sha256: FORCE | $(GUARD_ECO_DB)
 $(GUARD_FINAL_DB): $(GUARD_BUILD)/final/inputs.sha256
 	@echo "guard final: $(call stage_script,final)"
 	@start=$$(date +%s); \
-	IN_DB=$(GUARD_ECO_DB) OUT_DB=$@ REPORT_DIR=$(@D) \
-	  openroad -no_init -no_splash -exit -threads $(GUARD_THREADS) $(call stage_script,final) > $(@D)/final.log 2>&1 \
+	IN_DB=$(GUARD_ECO_DB) OUT_DB=$@ REPORT_DIR=$(@D) THREADS=$(LAYOUT_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS) $(call stage_script,final) > $(@D)/final.log 2>&1 \
 	  || { tail -n 30 $(@D)/final.log; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/seconds
 	@DB=$@ START_LIST=$(GUARD_BUILD)/eco/reports/base_instances.txt MOVE_LIMIT=$(GUARD_MOVE_LIMIT) $(MOVES_CHECK) \
@@ -568,6 +568,79 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory signoff-guard SIGNOFF_FLAGS=--release
 .PHONY: release
+
+clean: clean-guard
+clean-guard:
+	rm -rf $(GUARD_BUILD)
+
+.PHONY: guard-rtl guard-checks synth-guard cell-count-guard model-guard clean-guard guard-points guard-layout \
+  guard-scan-shift guard-points-bad guard-moves-bad
+
+# SIGN-OFF
+# The whole sign-off run on the final database, then the project's own checks of what it does not measure.
+# Every step runs, and the last line counts them.
+SIGNOFF_STEPS := signoff-run residency-loop-final scan-shift-final xreset clock-report-final check-floorplan-final \
+  check-power-sources
+signoff: views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(BUILD)/final/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+clock-report-final: export SPEF := $(BUILD)/eco/after_slow.spef
+.PHONY: signoff-run
+
+# RELEASE
+# Both revisions with sign-off's release bars, each followed by its own checks
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff-guard SIGNOFF_FLAGS=--release
+.PHONY: release
+
+# RELEASE MANIFEST
+# release/manifest.sha256 holds the SHA-256 of every database, netlist, layout, parasitics file and view of
+# both revisions. The files come from a fixed list in the script, so a file missing from the build fails both
+# the writing and the check.
+MANIFEST := release/manifest.sha256
+MANIFEST_SCRIPT := python3 scripts/manifest.py --lanes $(LANES)
+
+manifest:
+	$(MANIFEST_SCRIPT) write $(BUILD) $(MANIFEST)
+
+check-manifest:
+	$(MANIFEST_SCRIPT) check $(BUILD) $(MANIFEST)
+
+# A fake build of small files must pass, then fail on one changed byte and stop on an unreadable line.
+MANIFEST_BAD := $(BUILD)/manifest_bad
+MANIFEST_BAD_FILE := final/$(DESIGN).gds
+
+manifest-bad:
+	@rm -rf $(MANIFEST_BAD) && mkdir -p $(MANIFEST_BAD)/build
+	@for path in $$($(MANIFEST_SCRIPT) list); do \
+	  mkdir -p $(MANIFEST_BAD)/build/$$(dirname $$path) && echo "$$path" > $(MANIFEST_BAD)/build/$$path; \
+	done
+	@$(MANIFEST_SCRIPT) write $(MANIFEST_BAD)/build $(MANIFEST_BAD)/manifest.sha256 > $(MANIFEST_BAD)/write.log
+	@$(MANIFEST_SCRIPT) check $(MANIFEST_BAD)/build $(MANIFEST_BAD)/manifest.sha256 > $(MANIFEST_BAD)/clean.log \
+	  || { tail -n 1 $(MANIFEST_BAD)/clean.log; echo "manifest-bad: the untouched fake build did not pass"; exit 1; }
+	@printf X | dd of=$(MANIFEST_BAD)/build/$(MANIFEST_BAD_FILE) bs=1 count=1 conv=notrunc status=none
+	@rc=0; $(MANIFEST_SCRIPT) check $(MANIFEST_BAD)/build $(MANIFEST_BAD)/manifest.sha256 > $(MANIFEST_BAD)/changed.log \
+	  || rc=$$?; grep -E '^FAIL|^manifest check' $(MANIFEST_BAD)/changed.log; \
+	  test $$rc -eq 1 && grep -q '^FAIL $(MANIFEST_BAD_FILE) ' $(MANIFEST_BAD)/changed.log \
+	  && test $$(grep -c '^FAIL' $(MANIFEST_BAD)/changed.log) -eq 1 \
+	  && echo "manifest-bad: the check failed on the changed byte of $(MANIFEST_BAD_FILE), as it must"
+	@sed '2s/  / /' $(MANIFEST_BAD)/manifest.sha256 > $(MANIFEST_BAD)/unreadable.sha256
+	@rc=0; $(MANIFEST_SCRIPT) check $(MANIFEST_BAD)/build $(MANIFEST_BAD)/unreadable.sha256 > $(MANIFEST_BAD)/unreadable.log \
+	  || rc=$$?; cat $(MANIFEST_BAD)/unreadable.log; \
+	  test $$rc -eq 2 && grep -q '^manifest check: .*unreadable line' $(MANIFEST_BAD)/unreadable.log \
+	  && echo "manifest-bad: the check stopped on the unreadable line, as it must"
+
+.PHONY: manifest check-manifest manifest-bad
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/scan_shift $(BUILD)/check_nets \

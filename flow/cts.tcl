@@ -681,17 +681,19 @@ for {set round 0} {$round < 3} {incr round} {
         incr gate_sites
       }
       if {$setup > 1.0} {
-        lappend short [list $site sg13g2_dlygate4sd3_1]
+        dict set short [get_full_name $site] [list $site sg13g2_dlygate4sd3_1]
       } elseif {$setup > 0.6} {
-        lappend short [list $site sg13g2_dlygate4sd1_1]
+        dict set short [get_full_name $site] [list $site sg13g2_dlygate4sd1_1]
       }
     }
   }
-  if {![llength $short]} {
+  if {![dict size $short]} {
     break
   }
-  foreach item [lsort -unique $short] {
-    lassign $item site cell
+  # The sites are taken in the order of their names. Sorted as objects they came in the order of their
+  # addresses, which changes from run to run, and so did the delay cells' names and their legalization.
+  foreach name [lsort [dict keys $short]] {
+    lassign [dict get $short $name] site cell
     lassign [[sta::sta_to_db_pin $site] getAvgXY] found x y
     insert_buffer -buffer_cell $cell -load_pins $site -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name sram_hold_$delay_cells -net_name sram_hold_net_$delay_cells
@@ -779,7 +781,8 @@ for {set round 0} {$round < 3} {incr round} {
   if {![dict size $groups]} {
     break
   }
-  dict for {name pins} $groups {
+  foreach name [lsort [dict keys $groups]] {
+    set pins [dict get $groups $name]
     set sum_x 0
     set sum_y 0
     foreach pin $pins {
