@@ -90,7 +90,7 @@ detail_SCRIPTS := flow/detail_place.tcl
 cts_SCRIPTS := flow/cts.tcl
 route_SCRIPTS := flow/route.tcl
 eco_SCRIPTS := flow/eco.tcl flow/eco_steps.tcl flow/mend_wires.py scripts/spef_net_pieces.py
-final_SCRIPTS := flow/final.tcl
+final_SCRIPTS := flow/final.tcl flow/stream.py
 
 stage_script = $(firstword $($(1)_SCRIPTS))
 find_stages = $(if $(1),$(if $(wildcard $(call stage_script,$(firstword $(1)))),$(firstword $(1)) $(call find_stages,$(wordlist 2,$(words $(1)),$(1)))))
@@ -255,7 +255,7 @@ check-pin-table:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them.
-CI_STEPS := ci-checks ci-xreset ci-flow ci-early ci-floorplan ci-scan assertions-bad guard-checks check-pin-table
+CI_STEPS := ci-checks ci-xreset ci-flow ci-early ci-floorplan ci-scan assertions-bad guard-checks check-pin-table manifest-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -534,40 +534,6 @@ model-guard:
 # The guard revision's views are written by its own ECO stage into $(GUARD_BUILD)/views.
 publish-views-guard: PUBLISH_FROM = $(GUARD_BUILD)/views
 publish-views-guard: PUBLISH_TO = views/guard
-
-clean: clean-guard
-clean-guard:
-	rm -rf $(GUARD_BUILD)
-
-.PHONY: guard-rtl guard-checks synth-guard cell-count-guard model-guard clean-guard guard-points guard-layout \
-  guard-scan-shift guard-points-bad guard-moves-bad
-
-# SIGN-OFF
-# The whole sign-off run on the final database, then the project's own checks of what it does not measure.
-# Every step runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-run residency-loop-final scan-shift-final xreset clock-report-final check-floorplan-final \
-  check-power-sources
-signoff: views
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "$$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-signoff-run: $(BUILD)/final/$(DESIGN).odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-
-clock-report-final: export SPEF := $(BUILD)/eco/after_slow.spef
-.PHONY: signoff-run
-
-# RELEASE
-# Both revisions with sign-off's release bars, each followed by its own checks
-release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory signoff-guard SIGNOFF_FLAGS=--release
-.PHONY: release
 
 clean: clean-guard
 clean-guard:

@@ -37,6 +37,9 @@ proc read_corner_parasitics {db stage} {
   if {[catch {exec openroad -no_init -no_splash -exit -threads 1 $script >& $log} message] || ![file size $raw]} {
     error "extraction of $db failed, see $log"
   }
+  # write_spef puts the time of writing on the *DATE line, which is fixed here so that the same database
+  # always gives the same files.
+  exec sed -i {1,10s/^\*DATE .*/*DATE "00:00:00 Thursday January 01, 1970"/} $raw
 
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set spef [file join $::env(REPORT_DIR) ${stage}_$corner.spef]

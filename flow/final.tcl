@@ -82,9 +82,13 @@ foreach inst [$block getInsts] {
 
 # The SRAM layouts hold empty placeholder cells of their bit kit, which are the only empty cells allowed.
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
-exec klayout -zz -rd design_name=$::env(DESIGN) -rd in_def=$def -rd in_files=[join $layouts] -rd seal_file= \
-  -rd out_file=$gds -rd tech_file=$technology_file -rd layer_map= \
-  -r [file join $::env(FLOW_HOME) util def2stream.py] >& [file join $reports stream.log]
+set stream_log [file join $reports stream.log]
+if {[catch {exec klayout -zz -rd design=$::env(DESIGN) -rd def_file=$def -rd gds_files=[join $layouts] \
+  -rd tech_file=$technology_file -rd allowed_empty=$::env(GDS_ALLOW_EMPTY) -rd gds_out=$gds \
+  -r [file join [file dirname [info script]] stream.py] >& $stream_log}]} {
+  file delete $gds
+  error "stream failed, see $stream_log"
+}
 puts "stream: [expr {[clock seconds] - $start}] s, [format %.1f [expr {[file size $gds] / 1048576.0}]] MB"
 
 # GDS CHECK

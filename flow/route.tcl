@@ -232,6 +232,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 set spef [file join $::env(REPORT_DIR) $::env(DESIGN).spef]
 write_spef $spef
+# write_spef puts the time of writing on the *DATE line. It is set to a fixed text so that a rebuild from
+# the same database gives the same file.
+exec sed -i {1,10s/^\*DATE .*/*DATE "00:00:00 Thursday January 01, 1970"/} $spef
 read_spef $spef
 puts "extraction: [expr {[clock seconds] - $start}] s"
 report_timing_both_corners detailed_route

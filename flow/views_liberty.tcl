@@ -47,6 +47,9 @@ if {$routed} {
   extract_parasitics -ext_model_file $rules
   set raw [file join $work ${design}_${corner_name}_nominal.spef]
   write_spef $raw
+  # write_spef puts the time of writing on the *DATE line, which is fixed so that the view is the same
+  # whenever the database is.
+  exec sed -i {1,10s/^\*DATE .*/*DATE "00:00:00 Thursday January 01, 1970"/} $raw
 
   # The rules are nominal. Sign-off scales every capacitance by 1.12 at the slow corner and 0.88 at the fast
   # one, which is done here by the SPEF's capacitance unit, so that each view is timed as sign-off times it.
