@@ -1,4 +1,4 @@
-include = ["signoff/ortho_engine.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/ortho_engine.limits.toml", "signoff/power_sources.toml", "signoff/libraries.toml"]
 design = "design.json"
 patience = 4
 
@@ -6,12 +6,6 @@ patience = 4
 synth = "build/synth/LANES2/ortho_engine.v"
 odb = "build/final/ortho_engine.odb"
 gds = "build/final/ortho_engine.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Data transitions stay under the slow tables' 1.263 ns point, as the SDC of both modes sets them
 [timing]

@@ -1,4 +1,4 @@
-include = ["signoff/ortho_engine.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/ortho_engine.limits.toml", "signoff/power_sources.toml", "signoff/libraries.toml"]
 design = "eco/design.json"
 patience = 4
 
@@ -11,12 +11,6 @@ synth = "build/guard/synth/LANES2/ortho_engine.v"
 odb = "build/guard/final/ortho_engine.odb"
 gds = "build/guard/final/ortho_engine.gds"
 def = "build/guard/final/ortho_engine.def"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Data transitions stay under the slow tables' 1.263 ns point, as the SDC of both modes sets them
 [timing]
