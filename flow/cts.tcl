@@ -634,14 +634,16 @@ set sram_hold_margin 0.15
 
 # A strip bank's A_MEN is the OR of the read and the fill's write enable. Its short path comes from the read
 # side, while the write side is the residency loop's critical path, and a delay cell at the pin took 0.65 ns
-# of the loop's 0.5 ns margin. So where the gate ahead of an SRAM pin has an input whose hold is met, the
-# delay cells go on the gate's short inputs instead.
-proc hold_sites {pin margin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
+# of the loop's 0.5 ns margin. The same held for A_WEN, where a cell at the pin delayed the fill's 20-stage
+# write decode. So the search walks back from the pin through buffers and inverters, and at a gate with
+# some inputs whose hold is met it goes on along the short inputs only. The delay cells go where the walk
+# stops, and at the pin itself where no gate splits the short paths from the long ones.
+proc narrow_hold_sites {pin margin depth} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [[[$driver getInst] getMaster] isSequential]} {
-    return [list $pin]
+  if {$depth > 8 || $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] ||
+      [[[$driver getInst] getMaster] isBlock]} {
+    return {}
   }
   set inputs [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == input"]
   set short {}
@@ -651,10 +653,22 @@ proc hold_sites {pin margin} {
       lappend short $input
     }
   }
-  if {[llength $inputs] < 2 || ![llength $short] || [llength $short] == [llength $inputs]} {
-    return [list $pin]
+  if {[llength $inputs] == 1 && [llength $short] == 1} {
+    return [narrow_hold_sites [lindex $short 0] $margin [expr {$depth + 1}]]
   }
-  return $short
+  if {![llength $short] || [llength $short] == [llength $inputs]} {
+    return {}
+  }
+  set sites {}
+  foreach input $short {
+    set further [narrow_hold_sites $input $margin [expr {$depth + 1}]]
+    lappend sites {*}[expr {[llength $further] ? $further : [list $input]}]
+  }
+  return $sites
+}
+proc hold_sites {pin margin} {
+  set sites [narrow_hold_sites $pin $margin 0]
+  return [expr {[llength $sites] ? $sites : [list $pin]}]
 }
 
 # The loop's clock pins keep 0.5 ns more setup uncertainty while the delay cells go in, so that no

@@ -23,7 +23,58 @@ set_clock_latency 0 [get_pins -of_objects $clock_gates -filter "name == GCLK"]
 # A target density of 50% leaves the strip manager and the register port under 60% once repair has
 # added its buffers, which is the room that the eviction-guard change needs.
 set_routing_layers -signal Metal2-Metal5
+
+# PAIR CHANNELS
+# No wire crosses a strip bank, so a net between cells in two pair channels is routed out round the
+# column at several times the length that placement and the tree stage estimate. During global placement
+# each channel is a fence that holds its two banks' own cells (the capture registers, their clock gate and
+# ties) and keeps every other cell out, so that logic shared by several banks, such as the fill's write
+# decode, stands west of the column. The fences are taken off again afterwards, so that the buffers and
+# delay cells that later steps put at the SRAM pins are still legalized beside their pins.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
+    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
+    set box [$inst getBBox]
+    lappend banks [list $index [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set banks [lsort -integer -index 2 $banks]
+set channels {}
+foreach lower [lrange $banks 0 end-1] upper [lrange $banks 1 end] {
+  lassign $lower lower_index x_low - - channel_low
+  lassign $upper upper_index - channel_high
+  if {$channel_high > $channel_low} {
+    set region [odb::dbRegion_create $block channel_${upper_index}_$lower_index]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x_low $channel_low [[$block getCoreArea] xMax] $channel_high
+    odb::dbGroup_create $region channel_${upper_index}_$lower_index
+    lappend channels $region [list $upper_index $lower_index]
+  }
+}
+if {[llength $channels] != 8} {
+  error "pair channels: found [expr {[llength $channels] / 2}] between the strip banks, expected 4"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![regexp {^u_strip\.g_bank\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> index]} {
+    continue
+  }
+  foreach {region pair} $channels {
+    if {$index in $pair} {
+      $region addInst $inst
+      [lindex [$region getGroups] 0] addInst $inst
+    }
+  }
+}
+foreach {region pair} $channels {
+  puts "pair channel [$region getName]: [llength [$region getRegionInsts]] cells of banks [join $pair { and }]"
+}
+
 global_placement -timing_driven -routability_driven -density 0.50
+foreach {region pair} $channels {
+  odb::dbGroup_destroy [lindex [$region getGroups] 0]
+  odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
