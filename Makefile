@@ -569,6 +569,25 @@ release:
 	$(MAKE) --no-print-directory signoff-guard SIGNOFF_FLAGS=--release
 .PHONY: release
 
+# CORRELATION
+# Worst setup and hold of each revision's final database at each corner, timed with the kit's Liberty on
+# sign-off's SPEF and on the eco stage's, and with the platform's Liberty on sign-off's SPEF. It reads a sign-off
+# run's parasitics, so it has no prerequisite: a missing database or run fails instead of starting a build.
+CORRELATION_BUILD ?= $(BUILD)
+CORRELATION_OUT ?= $(BUILD)/correlation
+CORRELATION_CORNERS ?= slow fast typical
+CORRELATION_SIGNOFF ?= $(CORRELATION_BUILD)/signoff/$(DESIGN)
+CORRELATION_GUARD_SIGNOFF ?= $(CORRELATION_BUILD)/signoff/$(DESIGN)_eco
+
+correlation:
+	THREADS=4 MODE_SDC=$(SDC_FILE) scripts/correlation.sh $(CORRELATION_BUILD)/final/$(DESIGN).odb \
+	  $(CORRELATION_BUILD)/eco $(CORRELATION_SIGNOFF) $(CORRELATION_OUT)/base $(CORRELATION_CORNERS)
+
+correlation-guard:
+	THREADS=4 MODE_SDC=$(SDC_FILE) scripts/correlation.sh $(CORRELATION_BUILD)/guard/final/$(DESIGN).odb \
+	  $(CORRELATION_BUILD)/guard/eco $(CORRELATION_GUARD_SIGNOFF) $(CORRELATION_OUT)/guard $(CORRELATION_CORNERS)
+.PHONY: correlation correlation-guard
+
 # RELEASE MANIFEST
 # release/manifest.sha256 holds the SHA-256 of every database, netlist, layout, parasitics file and view of
 # both revisions. The files come from a fixed list in the script, so a file missing from the build fails both
