@@ -26,54 +26,69 @@ set_routing_layers -signal Metal2-Metal5
 
 # PAIR CHANNELS
 # No wire crosses a strip bank, so a net between cells in two pair channels is routed out round the
-# column at several times the length that placement and the tree stage estimate. During global placement
-# each channel is a fence that holds its two banks' own cells (the capture registers, their clock gate and
-# ties) and keeps every other cell out, so that logic shared by several banks, such as the fill's write
-# decode, stands west of the column. The fences are taken off again afterwards, so that the buffers and
-# delay cells that later steps put at the SRAM pins are still legalized beside their pins.
-set banks {}
+# column at several times the length that placement and the tree stage estimate. Soft blockages keep
+# global placement out of the channels, so that logic shared by several banks, such as the fill's write
+# decode, stands west of the column. A bank's capture registers are placed first, 10 um into the channel
+# from their A_DOUT pins, because the SRAM's 5.6 ns clock-to-output leaves them no time for a wire out of
+# the channel, and they are held there through global placement with their scan ties. The blockages are
+# taken off afterwards, so that the buffers and delay cells that later steps put at the SRAM pins are
+# legalized beside their pins. Fences served less well: global placement with regions stopped early, at
+# 1.5 times the wirelength.
+set bank_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
-    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
     set box [$inst getBBox]
-    lappend banks [list $index [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set banks [lsort -integer -index 2 $banks]
-set channels {}
-foreach lower [lrange $banks 0 end-1] upper [lrange $banks 1 end] {
-  lassign $lower lower_index x_low - - channel_low
-  lassign $upper upper_index - channel_high
-  if {$channel_high > $channel_low} {
-    set region [odb::dbRegion_create $block channel_${upper_index}_$lower_index]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x_low $channel_low [[$block getCoreArea] xMax] $channel_high
-    odb::dbGroup_create $region channel_${upper_index}_$lower_index
-    lappend channels $region [list $upper_index $lower_index]
+set bank_boxes [lsort -integer -index 1 $bank_boxes]
+set channel_blockages {}
+foreach lower [lrange $bank_boxes 0 end-1] upper [lrange $bank_boxes 1 end] {
+  if {[lindex $upper 1] > [lindex $lower 3]} {
+    set blockage [odb::dbBlockage_create $block [lindex $lower 0] [lindex $lower 3] \
+      [[$block getCoreArea] xMax] [lindex $upper 1]]
+    $blockage setSoft
+    lappend channel_blockages $blockage
   }
 }
-if {[llength $channels] != 8} {
-  error "pair channels: found [expr {[llength $channels] / 2}] between the strip banks, expected 4"
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![regexp {^u_strip\.g_bank\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> index]} {
-    continue
-  }
-  foreach {region pair} $channels {
-    if {$index in $pair} {
-      $region addInst $inst
-      [lindex [$region getGroups] 0] addInst $inst
-    }
-  }
-}
-foreach {region pair} $channels {
-  puts "pair channel [$region getName]: [llength [$region getRegionInsts]] cells of banks [join $pair { and }]"
+if {[llength $channel_blockages] != 4} {
+  error "pair channels: found [llength $channel_blockages] between the strip banks, expected 4"
 }
 
+set pin_offset [expr {10 * $dbu}]
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_strip\.g_bank\[\d+\]\.captured\[\d+\]_reg$} [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  set data [[$inst findITerm D] getNet]
+  set source [expr {$data eq "NULL" ? "NULL" : [$data getFirstOutput]}]
+  if {$source eq "NULL" || ![[[$source getInst] getMaster] isBlock]} {
+    error "pair channels: [$inst getName] is not loaded straight from an SRAM pin"
+  }
+  lassign [$source getAvgXY] found pin_x pin_y
+  set bank [[$source getInst] getBBox]
+  set y [expr {$pin_y <= [$bank yMin] + $dbu ? $pin_y - $pin_offset : $pin_y + $pin_offset}]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$pin_x - $width / 2}] $y
+  lappend held_cells $inst
+  set tie [$block findInst "[$inst getName].scan_tie"]
+  if {$tie ne "NULL"} {
+    $tie setLocation [expr {$pin_x + $width / 2}] $y
+    lappend held_cells $tie
+  }
+}
+foreach inst $held_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "pair channels: [llength $held_cells] capture registers and ties beside their A_DOUT pins"
+
 global_placement -timing_driven -routability_driven -density 0.50
-foreach {region pair} $channels {
-  odb::dbGroup_destroy [lindex [$region getGroups] 0]
-  odb::dbRegion_destroy $region
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
 }
 
 # SCAN CHAINS
