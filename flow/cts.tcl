@@ -691,9 +691,6 @@ for {set round 0} {$round < 3} {incr round} {
       if {![string is double -strict $setup]} {
         continue
       }
-      if {$site ne $pin} {
-        incr gate_sites
-      }
       if {$setup > 1.0} {
         dict set short [get_full_name $site] [list $site sg13g2_dlygate4sd3_1]
       } elseif {$setup > 0.6} {
@@ -709,13 +706,16 @@ for {set round 0} {$round < 3} {incr round} {
   foreach name [lsort [dict keys $short]] {
     lassign [dict get $short $name] site cell
     lassign [[sta::sta_to_db_pin $site] getAvgXY] found x y
+    if {![[[[sta::sta_to_db_pin $site] getInst] getMaster] isBlock]} {
+      incr gate_sites
+    }
     insert_buffer -buffer_cell $cell -load_pins $site -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name sram_hold_$delay_cells -net_name sram_hold_net_$delay_cells
     incr delay_cells
   }
   estimate_parasitics -placement
 }
-puts "sram hold: $delay_cells delay cells, $gate_sites on the inputs of the gate ahead of the pin"
+puts "sram hold: $delay_cells delay cells, $gate_sites of them on short inputs behind the pin"
 
 # DESIGN REPAIR AFTER DELAY CELLS
 # The delay cells are held while the nets around them are repaired, so that none is resized into a buffer.
