@@ -114,9 +114,24 @@ extract_whole after
 # As in the eco stage, slew and capacitance are repaired again on the extracted result, on the touched
 # nets and on every net over a limit. The first full run left two pins of an untouched clock-gate enable
 # 12 ps over 1.2 ns, where the rerouted nets beside it had added coupling.
+# The new cones' setup is repaired again here too. The patch session sizes them on the placement estimate,
+# and on release build 8 the guard's subtract into u_strip.base[5]_reg then lost 0.4 ns to its routes. On
+# the extracted routes a resized cell keeps its wires, so the margin needs to cover only the buffers that
+# this round adds, which are routed afterwards. Sign-off must read 0.3 ns, so the margin is 0.4 ns.
+set point_pins {}
+set channel [open $::env(POINTS_FILE)]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[regexp {^\S+ (\S+)\.D$} $line -> cell]} {
+    lappend point_pins {*}[get_pins "[string map {[ \\[ ] \\]} $cell]/D"]
+  }
+}
+close $channel
+set guard_setup_margin 0.4
+set point_setup [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $point_pins -sort_by_slack] 0] slack]
+puts [format "points: setup WNS slow %.3f ns after round 1, against a margin of %.1f ns" $point_setup $guard_setup_margin]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "slew and capacitance violators after round 1: $electrical"
-if {$electrical > 0} {
+if {$electrical > 0 || $point_setup < $guard_setup_margin} {
   report_eco_timing round1
   set violators [file join $reports round1_electrical.rpt]
   set channel [open $violators]
@@ -147,6 +162,11 @@ if {$electrical > 0} {
   set start [clock seconds]
   repair_design -slew_margin 10 -cap_margin 10
   puts "repair design, round 2: [expr {[clock seconds] - $start}] s"
+  set start [clock seconds]
+  repair_timing -setup -setup_margin $guard_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05
+  puts "timing repair, round 2: [expr {[clock seconds] - $start}] s"
   release $held
   global_connect
   legalize_repairs $round_start
@@ -165,14 +185,6 @@ report_check_types -max_slew -violators -digits 3 > [file join $reports transiti
 puts "transition violators: [sta::max_slew_violation_count]"
 
 # SLACK AT THE POINTS
-set point_pins {}
-set channel [open $::env(POINTS_FILE)]
-foreach line [split [string trim [read $channel]] \n] {
-  if {[regexp {^\S+ (\S+)\.D$} $line -> cell]} {
-    lappend point_pins {*}[get_pins "[string map {[ \\[ ] \\]} $cell]/D"]
-  }
-}
-close $channel
 set file [file join $reports points_slack.rpt]
 report_checks -corner slow -path_delay max -to $point_pins -group_path_count [llength $point_pins] \
   -endpoint_path_count 1 -format end -digits 3 > $file
