@@ -148,7 +148,12 @@ if {abs([get_property $worst_path slack] - [sta::time_sta_ui $setup]) > 1e-4} {
   fail "worst path to $endpoint has slack [get_property $worst_path slack], worst setup slack [sta::time_sta_ui $setup]"
 }
 
+# ENDPOINTS UNDER THE BLOCK'S OWN SETUP MARGIN
+set margin 0.3
+set under [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]]
+
 # RESULT
 puts [format "parasitics: %s, %d nets renamed, %d unloaded drivers without parasitics" $spef $renamed $unloaded]
+puts [format "endpoints under %.1f ns of setup slack in %s: %d" $margin $corner $under]
 puts [format "correlation corner %s setup %.6f hold %.6f endpoint %s" $corner \
   [expr {$setup * 1e9}] [expr {$hold * 1e9}] $endpoint]
