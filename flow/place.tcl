@@ -23,73 +23,7 @@ set_clock_latency 0 [get_pins -of_objects $clock_gates -filter "name == GCLK"]
 # A target density of 50% leaves the strip manager and the register port under 60% once repair has
 # added its buffers, which is the room that the eviction-guard change needs.
 set_routing_layers -signal Metal2-Metal5
-
-# PAIR CHANNELS
-# No wire crosses a strip bank, so a net between cells in two pair channels is routed out round the
-# column at several times the length that placement and the tree stage estimate. Soft blockages keep
-# global placement out of the channels, so that logic shared by several banks, such as the fill's write
-# decode, stands west of the column. A bank's capture registers are placed first, 10 um into the channel
-# from their A_DOUT pins, because the SRAM's 5.6 ns clock-to-output leaves them no time for a wire out of
-# the channel, and they are held there through global placement with their scan ties. The blockages are
-# taken off afterwards, so that the buffers and delay cells that later steps put at the SRAM pins are
-# legalized beside their pins. Fences served less well: global placement with regions stopped early, at
-# 1.5 times the wirelength.
-set bank_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
-    set box [$inst getBBox]
-    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set bank_boxes [lsort -integer -index 1 $bank_boxes]
-set channel_blockages {}
-foreach lower [lrange $bank_boxes 0 end-1] upper [lrange $bank_boxes 1 end] {
-  if {[lindex $upper 1] > [lindex $lower 3]} {
-    set blockage [odb::dbBlockage_create $block [lindex $lower 0] [lindex $lower 3] \
-      [[$block getCoreArea] xMax] [lindex $upper 1]]
-    $blockage setSoft
-    lappend channel_blockages $blockage
-  }
-}
-if {[llength $channel_blockages] != 4} {
-  error "pair channels: found [llength $channel_blockages] between the strip banks, expected 4"
-}
-
-set pin_offset [expr {10 * $dbu}]
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {![regexp {^u_strip\.g_bank\[\d+\]\.captured\[\d+\]_reg$} [string map {\\ {}} [$inst getName]]]} {
-    continue
-  }
-  set data [[$inst findITerm D] getNet]
-  set source [expr {$data eq "NULL" ? "NULL" : [$data getFirstOutput]}]
-  if {$source eq "NULL" || ![[[$source getInst] getMaster] isBlock]} {
-    error "pair channels: [$inst getName] is not loaded straight from an SRAM pin"
-  }
-  lassign [$source getAvgXY] found pin_x pin_y
-  set bank [[$source getInst] getBBox]
-  set y [expr {$pin_y <= [$bank yMin] + $dbu ? $pin_y - $pin_offset : $pin_y + $pin_offset}]
-  set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {$pin_x - $width / 2}] $y
-  lappend held_cells $inst
-  set tie [$block findInst "[$inst getName].scan_tie"]
-  if {$tie ne "NULL"} {
-    $tie setLocation [expr {$pin_x + $width / 2}] $y
-    lappend held_cells $tie
-  }
-}
-foreach inst $held_cells {
-  $inst setPlacementStatus FIRM
-}
-puts "pair channels: [llength $held_cells] capture registers and ties beside their A_DOUT pins"
-
 global_placement -timing_driven -routability_driven -density 0.50
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
-}
-foreach inst $held_cells {
-  $inst setPlacementStatus PLACED
-}
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
