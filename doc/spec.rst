@@ -449,6 +449,16 @@ The residency loop runs from the compare to the A_MEN and A_REN pins of every SR
 
 Data transitions are limited to 1.2 ns in both modes, by set_max_transition in the SDC and by max_slew_ns in the sign-off configuration. Liberty bounds them only at 2.507 ns, the last index of its tables. Above the slow tables' 1.263 ns point a delay is interpolated across the widest step of the tables, and a net that slow is weak against noise. The limit keeps every net under that point, with 5% for what extraction adds to the flow's estimates. Liberty's fanout limit of 8 already binds every net, and the slow nets of the first full pass were slowed by load and wire rather than by fanout, so no tighter fanout limit is set.
 
+Layout margins
+~~~~~~~~~~~~~~
+
+The flow and sign-off time standard cells and SRAMs with the same Liberty release, the kit's, and sign-off's extraction equals the eco stage's net for net, so the eco stage's last setup figure at the slow corner is sign-off's (runs/correlation.rst). Before, sign-off read the platform's older release, 0.137 ns more optimistic in setup at the slow corner and 0.036 ns in hold, and the margins below had been judged against sign-off's results with that gap inside them. The block keeps +0.3 ns of functional setup slack at the slow corner at sign-off, its own margin for crosstalk, which sign-off does not analyse, and for a derate that is flat at 5%.
+
+* The tree stage repairs setup to 0.3 ns on placement parasitics, the block's own margin. What routing takes is repaired where it shows: after global route against its estimate, and in the eco stage on extracted wires. On release build 8's placement the global route estimate took up to 0.97 ns from the tree's figure, almost all on the decode nets between the pair channels, so a larger tree margin would only size cells that the eco stage can size on real wires.
+* An SRAM input that misses hold gets a dlygate4sd3_1 (about 0.7 ns at the slow corner) where its site has more than 1.0 ns of setup slack, and a dlygate4sd1_1 (0.28 ns) where it has 0.6 to 1.0 ns, so that 0.3 ns of setup is left, the block's margin. The site is the short input behind the pin wherever a gate separates the short paths from the long ones, so the delay no longer lies on the long write and enable paths.
+* The eco stage repairs setup to 0.5 ns. Its resized and new nets are timed on the global route's estimate until they are routed, and on its first trial a repair that read +0.152 ns ended at -0.294 ns, 0.45 ns lower. Both figures were the flow's own, with one library, so that loss stands. The nets that it repairs are short once the detours are gone, and the stage's second round repairs slew and capacitance on the extracted result.
+* The resizer counts antenna diodes towards Liberty's fanout limit of 8, and sign-off does not. The flow therefore splits a net whose loads pass eight only with their diodes, which sign-off would pass, and the eco stage's second round repairs the slew of the buffers that such a split adds. Nothing else is done, since the flow's count is the stricter one.
+
 Constraints
 ~~~~~~~~~~~
 
