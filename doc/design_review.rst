@@ -210,3 +210,43 @@ The first full pass was read again as a receiving physical design team would rea
      - runs/cts-6.rst: register area 56.8%, cell area -35,300 um2, power -2.07 mW, skew 0.566 ns (release build 6); signoff-10 failed clock slew on one pin, and release build 7 (signoff-11) passes clock slew and every other check: SIGNOFF PASS.
 
 The guard revision's layout ECO answers rows E2 to E5, and release build 8 signs off both revisions (runs/release-1.0.rst).
+
+Review of release 1.1
+---------------------
+
+The plan for release 1.1 was read once against the requirements and the records of release 1.0 (commit 0c9703f). It asks that a rebuild from committed files give the signed-off databases, that the flow and sign-off time with one library, and that both revisions keep +0.3 ns of setup slack. Rows F1 to F5 give what that reading found and where each stands. The two clean builds of the release have not run yet, so F1 and F5 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The GDS can never match a manifest, because the stream script writes the time into it.
+     - serious
+     - flow/stream.py writes the GDS with KLayout's time stamps off, and the SPEF files get a fixed date. scripts/manifest.py lists the SHA-256 of 40 files of both revisions (``make manifest``, ``make check-manifest``).
+     - Two streams of release build 8's DEF a minute apart are byte-equal and equal that build's layout by XOR (runs/tree-repeat.rst). ``make manifest-bad`` in CI. The manifest check of the two clean builds has not run.
+   * - F2
+     - The guard revision cannot reach +0.3 ns if only macro-input paths are worked. On build 7's base the guard ECO ended at +0.268 ns, limited by the guard's saturating subtract into ``u_strip.base[13]_reg``.
+     - serious
+     - The guard routing's second round repairs the new cones' setup on the extracted routes with 0.4 ns of margin (flow/guard_route.tcl).
+     - guard-eco-4 on dev build d1's base: the second round took the points from -0.151 to +0.270 ns, and guard-signoff-4 (parasitics, slack and frozen only) reads +0.2705 ns on the subtract into ``u_strip.base[13]_reg``, 0.030 ns short (runs/release-1.1.rst). Open.
+   * - F3
+     - The margins of the tree and eco stages were tuned with the library gap inside them, so the library must change before the margin work is judged.
+     - moderate
+     - Sign-off reads the kit's Liberty (signoff/libraries.toml). The margins are derived again in the specification (Clocking and timing budget, Layout margins).
+     - runs/correlation.rst: the whole base gap of 0.137 ns at the slow corner is the library, and the extraction adds nothing. Dev build d1 ends the eco stage at +0.407 ns with the stages' margins unchanged, and its sign-off reads +0.4075 ns.
+   * - F4
+     - One matching pair of builds proves nothing (build 6 repeated cts-7, builds 7 and 8 did not), and the 0.38 ns came from a resizer choice on the path itself.
+     - serious
+     - The tree stage inserts its SRAM hold delay cells in pin-name order, where it had sorted pin objects by address, and every layout step runs at a fixed eight threads.
+     - runs/tree-repeat.rst: cts-10 and cts-11 differ from the SRAM hold step on; cts-12 to cts-14 are byte-equal, and so are cts-15 to cts-18 of the stage as it now stands.
+   * - F5
+     - The first build of 1.1 cannot pass rebuilt and record against release build 8's views and figures, and a manifest cannot check the build it came from.
+     - moderate
+     - The release is two builds: a candidate whose views, figures and manifest are committed, and a clean build of that commit that must pass everything and match the manifest.
+     - Neither build has run. Dev build d1's sign-off (runs/release-1.1.rst) fails rebuilt and record, as F5 expects.

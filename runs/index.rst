@@ -77,5 +77,12 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * guard-eco-1, guard-eco-2: the guard layout ECO (``make guard-layout``) on release build 7's final database, before and after the routing of the patch's new nets was fixed (commit 7667797); guard-signoff-1 is ``--only parasitics,routing,slack,electrical,frozen,equiv`` on guard-eco-2, which passes all six (guard-eco.rst).
 * cts-9, route-9, eco-6, signoff-12, signoff-13: release build 8, ``make signoff`` on a clean clone of commit 5efeea7, the build of release 1.0. Its tree stage did not repeat release build 7's. signoff-12 (``--release``) failed only the record check on setup slack (+0.065 ns against +0.450 ns), and signoff-13, after the figure was recorded from the same build, ends SIGNOFF PASS (release-1.0.rst).
 * guard-eco-3, guard-signoff-2, guard-signoff-3: the guard layout and its whole sign-off with the release bars on release build 8. guard-signoff-2 failed only the record check, on two figures that runs/signoff.csv did not yet hold, and guard-signoff-3 repeated it after they were recorded (guard-eco.rst, release-1.0.rst).
+* cts-10, cts-11: two concurrent runs of the tree stage of commit 0c9703f on release build 8's detailed placement, with a database and a dump after each step; they part at the SRAM hold delay cells (tree-repeat.rst).
+* cts-12 to cts-14: the same after the fix of commit c76bb12, byte-equal (tree-repeat.rst).
+* place-10 to place-13: four placements that keep logic shared by several banks out of the pair channels (soft blockages, fences, soft blockages with the capture registers placed first, and cells moved out after global placement); the last two overflow in global route and none is kept (bank-channels.rst).
+* cts-15 to cts-18: the tree stage with the hold delay behind the pin, on place-12's detailed placement, byte-equal four times (tree-repeat.rst).
+* d1 (place, cts-19, route-10, eco-7, final, signoff-14): dev build on release build 8's placement with the hold delay behind the pin, and its sign-off with the kit's Liberty (release-1.1.rst).
+* guard-eco-4, guard-signoff-4: the guard layout on d1's final database, with the second round's setup repair, and its sign-off of parasitics, slack and frozen (release-1.1.rst).
+* correlation-1: the flow against sign-off on release build 8's final databases of both revisions (correlation.rst).
 
 From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.
