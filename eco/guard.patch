@@ -1,6 +1,6 @@
 --- a/rtl/ore_regs.sv
 +++ b/rtl/ore_regs.sv
-@@ -163,6 +163,7 @@
+@@ -167,6 +167,7 @@
    localparam logic [7:0] AddrHeight    = 8'h0A;
    localparam logic [7:0] AddrLine      = 8'h0B;
    localparam logic [7:0] AddrSamp      = 8'h0C;
@@ -8,7 +8,7 @@
    localparam logic [7:0] AddrCoefFirst = 8'h40;
    localparam logic [7:0] AddrCoefLast  = 8'h8F;
  
-@@ -293,8 +294,21 @@
+@@ -297,8 +298,21 @@
      end
    end
  
@@ -32,7 +32,7 @@
  
    // COEFFICIENT PORT
    // Addresses 0x40 to 0x8F map to indices 0 to 79 by inverting bit 6.
-@@ -343,6 +357,7 @@
+@@ -347,6 +361,7 @@
        AddrHeight:   read_value = {cfg_h_scale, cfg_h_off};
        AddrLine:     read_value = {cfg_line_scale, cfg_line_off};
        AddrSamp:     read_value = {cfg_samp_scale, cfg_samp_off};

@@ -193,7 +193,7 @@ module ore_model #(
   logic [31:0] read_data;    // no reset
   logic        bus_capture;
 
-  assign bus_capture = reg_req && !req_hk && !ack_sync_hk[1];
+  assign bus_capture = reg_req && !req_hk && !reg_ack && !ack_sync_hk[1];
 
   // reg_rdata is taken as part of the clk_hk side of the handshake, so
   // rst_hk_n clears it to zero like reg_ack.
@@ -207,12 +207,12 @@ module ore_model #(
       ack_sync_hk <= {ack_sync_hk[0], ack_core};
       if (bus_capture)
         req_hk <= 1'b1;
-      else if (!reg_req && reg_ack)
+      else if (req_hk && ack_sync_hk[1])
         req_hk <= 1'b0;
       if (req_hk && ack_sync_hk[1]) begin
         reg_ack <= 1'b1;
         reg_rdata <= read_data;
-      end else if (!ack_sync_hk[1]) begin
+      end else if (!reg_req) begin
         reg_ack <= 1'b0;
       end
     end

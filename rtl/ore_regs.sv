@@ -59,16 +59,20 @@ module ore_regs (
   logic        rdata_hk_clk;
   logic [31:0] read_core;
 
-  // No capture while the housekeeping reset is asserted, so the bus registers keep their contents through it
-  assign capture = rst_hk_n && reg_req && !req_hk && !ack_hk;
+  // No capture while the housekeeping reset is asserted, so the bus registers keep their contents through it.
+  // A request is captured only once the previous transfer has ended on both sides: reg_ack low and the
+  // synchronized acknowledge low.
+  assign capture = rst_hk_n && reg_req && !req_hk && !reg_ack && !ack_hk;
   assign answer  = req_hk && ack_hk;
 
+  // The request to the core ends at its answer, so an acknowledge that a core reset cuts short can
+  // never leave a request standing for an access that has already been answered.
   always_ff @(posedge clk_hk or negedge rst_hk_n) begin
     if (!rst_hk_n) begin
       req_hk <= 1'b0;
     end else if (capture) begin
       req_hk <= 1'b1;
-    end else if (!reg_req && reg_ack) begin
+    end else if (answer) begin
       req_hk <= 1'b0;
     end
   end
@@ -92,7 +96,7 @@ module ore_regs (
       reg_ack <= 1'b0;
     end else if (answer) begin
       reg_ack <= 1'b1;
-    end else if (!ack_hk) begin
+    end else if (!reg_req) begin
       reg_ack <= 1'b0;
     end
   end
