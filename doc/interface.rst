@@ -49,7 +49,7 @@ Port budgets in the functional mode (input and output delay against the mean clo
 Register handshake
 ------------------
 
-A transfer starts when reg_req rises with reg_addr, reg_we and reg_wdata stable. They must stay stable until reg_ack rises. reg_ack rises when the access has been made in the clk_core domain, with reg_rdata valid for a read. At a write's acknowledge reg_rdata still shows the last read's data, which is undefined until the first read after power-on, because the core's read data register has no reset. reg_req may then fall, and reg_ack falls after it. A new transfer may start once reg_ack is low. A transfer takes about four clk_hk cycles and three clk_core cycles each way.
+A transfer starts when reg_req rises with reg_addr, reg_we and reg_wdata stable. They must stay stable until reg_ack rises. reg_ack rises when the access has been made in the clk_core domain, with reg_rdata valid for a read. At a write's acknowledge reg_rdata still shows the last read's data, which is undefined until the first read after power-on, because the core's read data register has no reset. reg_req may then fall, and reg_ack falls at the next rising clk_hk edge that sees reg_req low. A new transfer may start once reg_ack is low. A transfer takes about four clk_hk cycles and three clk_core cycles from reg_req to reg_ack. A new request is captured once the core's acknowledge of the last one has fallen and passed the synchronizer.
 
 Register map
 ------------
@@ -76,7 +76,7 @@ address    name         access  fields
 0x40-0x8F  COEF         RW      [23:0] coefficient 4t + p at address 0x40 + 4t + p, signed
 =========  ===========  ======  ==========================================================
 
-STATUS.CELLS counts the pixels pushed into the output FIFO since the last start, modulo 2^16. The framing bits are sticky and are cleared by a start. CTRL reads as zero.
+STATUS.CELLS counts the pixels pushed into the output FIFO since the last start, modulo 2^16. The framing bits are sticky and are cleared by a start. DEM_FRAMING is set one cycle after the edge at which the beat is accepted, and FILL_FRAMING at the edge at which the beat leaves the fill buffer, stored or dropped. CTRL reads as zero.
 
 Shared resources
 ----------------
@@ -93,7 +93,7 @@ register write and the engine reading it      The engine reads set-up registers 
 STRIP_CTRL write and the residency compare    Guard revision: the compare in the cycle of the core's access uses the old GUARD, and every later compare the new one, during a hold too. The base revision ignores the write.
 START while busy                              Ignored.
 register access during rst_core_n             Not acknowledged until the core reset has ended. The access is then made on the reset register file.
-register access during rst_hk_n               reg_ack stays low. A request still high after the release starts a new transfer.
+register access during rst_hk_n               reg_ack stays low. A request still high after the release starts a new transfer with the bus as it then stands, even if its access was made before the reset, so a master that keeps reg_req high through rst_hk_n keeps the bus stable and waits for reg_ack.
 ============================================  =====================================================================
 
 The outcome of a reset in each phase of a transfer is given in the specification under Resets.

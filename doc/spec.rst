@@ -225,7 +225,7 @@ The FIFO has four entries. pix_tvalid, pix_tdata and pix_tlast come from registe
 Grid start and end
 ------------------
 
-Writing CTRL.START while the engine is idle starts a grid. The sequencer restarts at tile 0, the loader's count returns to 0, the cell count returns to 0, anchored is cleared, the lines in flight (req_next - fill_next, counted after a line that the fill completes in the same cycle) are added to discard and fill_next is set to req_next, so that lines still arriving from the previous grid are dropped and never match the new image, whose lines are numbered from 0 again. The engine is busy from the start until the last cell of the grid has been pushed into the output FIFO. A START written while busy is ignored.
+Writing CTRL.START while the engine is idle starts a grid. The sequencer restarts at tile 0, the loader's count returns to 0, the cell count returns to 0, anchored is cleared, the lines in flight (req_next - fill_next, counted after a line that the fill completes in the same cycle) are added to discard and fill_next is set to req_next, so that lines still arriving from the previous grid are dropped and never match the new image, whose lines are numbered from 0 again. The engine is busy from the start until the last cell of the grid has been pushed into the output FIFO. A grid is running while the engine is busy. A START written while busy is ignored.
 
 Protocol model check
 --------------------
@@ -386,9 +386,11 @@ Register port
 
 The register port is a four-phase request and acknowledge handshake on clk_hk. The register file itself is in the clk_core domain.
 
-* On the clk_hk side, ``req_hk`` is set when reg_req is high, ``req_hk`` is low and the synchronized acknowledge is low. In that cycle reg_addr, reg_we and reg_wdata are captured into bus registers that have no reset. ``req_hk`` is cleared when reg_req is low and reg_ack is high.
+* On the clk_hk side, ``req_hk`` is set when reg_req is high and ``req_hk``, reg_ack and the synchronized acknowledge are all low. In that cycle reg_addr, reg_we and reg_wdata are captured into bus registers that have no reset.
 * On the clk_core side, ``req_hk`` passes through a two-flop ``ore_sync``. When the synchronized request is high and ``ack_core`` is low, the access is made in that cycle and ``ack_core`` is set. A read captures the addressed register into a read-data register that has no reset. ``ack_core`` is cleared when the synchronized request is low.
-* Back on the clk_hk side, ``ack_core`` passes through a two-flop ``ore_sync``. reg_ack is a register set when ``req_hk`` and the synchronized acknowledge are high, and in the same edge reg_rdata takes the core's read data, which is stable by then. reg_ack is cleared when the synchronized acknowledge is low.
+* Back on the clk_hk side, ``ack_core`` passes through a two-flop ``ore_sync``. When ``req_hk`` and the synchronized acknowledge are both high, the transfer is answered. In that edge reg_ack is set, ``req_hk`` is cleared and reg_rdata takes the core's read data, which is stable by then. reg_ack is cleared at an edge at which reg_req is low.
+
+Each transfer is therefore answered once, by its own access. The request to the core ends at the answer, so no later acknowledge can belong to it, and the next request is captured only after the core's acknowledge has fallen and passed the synchronizer.
 
 Writes to set-up registers and coefficients while the engine is busy are acknowledged and have no effect, so a grid runs with the set-up that it started with. STRIP_CTRL of the guard revision is not a set-up register and is written while busy too (Eviction guard). Reads are always allowed. The register map is in the interface specification.
 
@@ -400,14 +402,14 @@ rst_core_n and rst_hk_n are active low, asserted asynchronously and released thr
 * rst_core_n clears the engine, the ring state, the FIFO, the set-up registers, coefficients and STRIP_CTRL (to zero) and the core side of the handshake. The memory controller's fill and request ports and the DEM cache share this reset, and so must the compressor's pix\_ input, which drops a partial row segment. A row segment cut by a core reset is never completed.
 * rst_hk_n clears the clk_hk side of the handshake, reg_ack and reg_rdata. The bus registers keep their contents.
 
-Minimum lengths: rst_core_n low for 12 clk_core cycles, which covers three clk_hk cycles so that the clk_hk side always sees the core's acknowledge fall, and rst_hk_n low for 4 clk_hk cycles. No port accepts a transfer while its logic is in reset: fill_tready, dem_tready and lreq_valid are low and pix_tvalid is low during a core reset and until its release has passed the synchronizer, and reg_ack is low during an hk reset.
+Minimum lengths: rst_core_n low for 12 clk_core cycles (85.7 ns) and rst_hk_n low for 4 clk_hk cycles. A core reset clears ``ack_core`` at once, but an acknowledge already taken by the first synchronizer flop still answers the transfer, at most three clk_hk edges (60 ns) after the reset falls. The 12 cycles cover those edges, so ``req_hk`` has fallen before the core's request synchronizer leaves reset, and an answered access is never made again. No port accepts a transfer while its logic is in reset: fill_tready, dem_tready and lreq_valid are low and pix_tvalid is low during a core reset and until its release has passed the synchronizer, and reg_ack is low during an hk reset.
 
 Outcome of a reset in each phase of a register transfer:
 
-* An hk reset before the core has seen the request drops the transfer. If reg_req is still high after the release, a new transfer starts with a fresh capture of the bus.
-* An hk reset after the core has made the access leaves the access made. The core sees the request fall and clears its acknowledge. If reg_req is still high after the release, the same access is made again once that acknowledge has fallen.
-* A core reset while the request is high clears the register file and the acknowledge. After the release the core sees the request still high and makes the access again, on the reset register file, so a write lands and a read returns the reset value unless reg_ack had already risen.
-* A core reset after the request has fallen only clears the acknowledge, which the clk_hk side then sees fall.
+* An hk reset before reg_ack has risen may leave the access made or not made. A request that has already entered the core's synchronizer is made with the captured bus. If reg_req is still high after the release, a new transfer starts with a fresh capture of the bus.
+* An hk reset after the core has made the access leaves the access made. The core sees the request fall and clears its acknowledge. If reg_req is still high after the release, the access on the bus is made again once that acknowledge has fallen.
+* A core reset while ``req_hk`` is high clears the register file and the acknowledge. If reg_ack rises before the release, from an acknowledge already in the synchronizer, the access is not made again, so a write is cleared by the reset and a read returns the old value. Otherwise the core sees the request after the release and makes the access again, on the reset register file, so a write lands and a read returns the reset value.
+* A core reset after ``req_hk`` has fallen only clears the acknowledge. reg_ack stays high until reg_req falls, and the access is not made again.
 
 Scan
 ----
