@@ -115,9 +115,11 @@ extract_whole after
 # nets and on every net over a limit. The first full run left two pins of an untouched clock-gate enable
 # 12 ps over 1.2 ns, where the rerouted nets beside it had added coupling.
 # The new cones' setup is repaired again here too. The patch session sizes them on the placement estimate,
-# and on release build 8 the guard's subtract into u_strip.base[5]_reg then lost 0.4 ns to its routes. On
-# the extracted routes a resized cell keeps its wires, so the margin needs to cover only the buffers that
-# this round adds, which are routed afterwards. Sign-off must read 0.3 ns, so the margin is 0.4 ns.
+# and on release build 8 the guard's subtract into u_strip.base[5]_reg then lost 0.4 ns to its routes.
+# This round only sizes cells, which keep their extracted wires, and the 0.4 ns margin covers the pin
+# changes of the rerouted nets and the 0.3 ns that sign-off must read. Buffering is left out because, with
+# the extracted parasitics read, the resizer builds its buffer trees from global routes, and those of the
+# patch's renewed nets stop short of their pins (RSZ-0074 on a patch net of the layout of commit 90bef73).
 set point_pins {}
 set channel [open $::env(POINTS_FILE)]
 foreach line [split [string trim [read $channel]] \n] {
@@ -164,7 +166,7 @@ if {$electrical > 0 || $point_setup < $guard_setup_margin} {
   puts "repair design, round 2: [expr {[clock seconds] - $start}] s"
   set start [clock seconds]
   repair_timing -setup -setup_margin $guard_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal
+    -skip_buffer_removal -skip_buffering
   repair_timing -hold -hold_margin 0.05
   puts "timing repair, round 2: [expr {[clock seconds] - $start}] s"
   release $held
