@@ -66,7 +66,8 @@
       "+test=wide",
       "+test=images",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=handshake"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,7 +20,7 @@ model                  behaviour
 ``ore_tb_memory``      takes line requests in order and returns 64 beats a line after a set latency. Request ready and beat gaps follow a seeded xorshift generator. Pixel k of line n of image i is a 12-bit hash of (i, n, k), and the upper four bits of each lane carry random values. It can misplace fill_tlast on one line.
 ``ore_tb_dem_cache``   sends the tiles of a grid once each, in raster order, 256 quads a tile with dem_tlast on the last. Post heights come from one of eight terrain functions. Beat gaps and a pause before each tile are set per run, and it can misplace dem_tlast on one tile.
 ``ore_tb_compressor``  takes pixels always, at a random rate, or with a stop after each pixel that begins 0 to 40 cycles after the transfer and lasts 3, 45, 130 or 170 cycles, so stops begin at every phase of the interval and meet every FIFO depth. It can also be stopped, or paced to one pixel in a set number of cycles.
-register driver        tasks in the testbench that make four-phase transfers on clk_hk. Inputs change at the falling edge of clk_hk and reg_req is held until reg_ack is seen, as software would.
+register driver        two masters, each a set of tasks in the testbench, that make four-phase transfers on clk_hk. The first changes its inputs at the falling edge of clk_hk and holds reg_req until it sees reg_ack, as software would. The second looks at reg_ack just after each rising edge of clk_hk and changes its inputs 1 ns after that edge. It lowers reg_req 1 ns or 40 cycles after reg_ack rises, and raises the next request 1 ns after reg_ack falls. Only the handshake run uses the second.
 =====================  =====================================================================================
 
 Checks
@@ -37,10 +37,11 @@ Besides the model comparison, the testbench checks:
 * AXI4-Stream rules on lreq and pix (valid never withdrawn, data stable while waiting), pix_tdata[15:12] zero, requested lines within LAST_LINE, and at most 32 lines outstanding;
 * every line requested is delivered whole and taken by the engine by the end of the run (no fill beat dropped);
 * fill_tready, dem_tready, lreq_valid and pix_tvalid low while rst_core_n is low, and reg_ack low while rst_hk_n is low;
+* reg_ack against reg_req at every rising edge of clk_hk, outside a housekeeping reset. reg_ack rises only at an edge that sees reg_req high, falls only at an edge that sees reg_req low, and falls at the first such edge. It rises once in each transfer that no housekeeping reset restarts;
 * in the workload run, the same number of cycles between every pair of consecutive pixels;
 * in the guard run, the lines refetched in each grid over the mesa: none where the lift is within the guard in effect, and some where it is larger (Eviction guard below).
 
-Every run has a watchdog on clk_core cycles, and every wait for a port has its own time-out. Each check above, except the data-stability rule of the streams, was seen to fail once on a copy of the model with a matching fault placed in both the reference and the design position, and the model comparison was seen to fail on a fault in the design position alone.
+Every run has a watchdog on clk_core cycles, and every wait for a port has its own time-out. Each check above, except the data-stability rule of the streams and the rules on reg_ack, was seen to fail once on a copy of the model with a matching fault placed in both the reference and the design position, and the model comparison was seen to fail on a fault in the design position alone. The rules on reg_ack were seen to fail on the RTL and model of commit b0ee7df, whose register port answered a transfer again after a core reset (runs/register-port.rst).
 
 Camera set-up
 -------------
@@ -54,7 +55,7 @@ A hit needs the lowest window line at or above the oldest line held, so a window
 Runs
 ----
 
-Each run is selected with ``+test=NAME``. The base revision's configuration (signoff/ortho_engine.toml) has the first eleven runs below, and the guard revision's (signoff/ortho_engine_eco.toml) all twelve. The eleven took 16 to 25 s of Verilator simulation on the RTL and the twelve 21.7 to 23.9 s, depending on the load of the machine (sign-off's figure rtl_simulation_s).
+Each run is selected with ``+test=NAME``, and names joined by '+' are made one after another in one simulation. The base revision's configuration (signoff/ortho_engine.toml) has the first twelve runs below. The guard revision's (signoff/ortho_engine_eco.toml) has all thirteen, with registers and handshake joined in one simulation (``+test=registers+handshake``), because sign-off allows a bench twelve runs. In the sign-off runs of the present RTL the base revision's runs took 13.2 to 14.4 s of Verilator simulation and the guard revision's 14.9 to 16.0 s, depending on the load of the machine (sign-off's figure rtl_simulation_s). The handshake run takes 1.1 to 1.8 s of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -105,17 +106,54 @@ Each run is selected with ``+test=NAME``. The base revision's configuration (sig
      - busy rule, framing bits and their clearing, unlisted addresses
      -
    * - resets
-     - Random register contents, then each reset alone and both together at minimum length. An access held across each reset. A reset of each kind in each of 36 clk_core cycles from the request. A core reset in mid-row with the fill in mid-line and the DEM cache in mid-tile, then rows of another length. A housekeeping reset in mid-grid. A START held across a core reset, which runs a grid on the reset register file while the DEM cache offers a quad in the first cycle after the reset. A write and a read held past reg_ack, with the bus moved to another write, across a core reset.
-     - the outcome of a reset in each phase of a transfer, domain separation, port silence during reset, row framing after a core reset
+     - Random register contents, then each reset alone and both together at minimum length. An access held across each reset. A reset of each kind in each of 36 clk_core cycles from the request. A core reset in mid-row with the fill in mid-line and the DEM cache in mid-tile, then rows of another length. A housekeeping reset in mid-grid. A START held across a core reset, which runs a grid on the reset register file while the DEM cache offers a quad in the first cycle after the reset. A write and a read held past reg_ack across a core reset and 20 clk_hk cycles after it, with the bus moved to a write of LON_OFF. A write raised during a core reset with the bus moved one cycle after its capture.
+     - the outcome of a reset in each phase of a transfer, reg_ack held through a core reset, bus taken only at the capture, domain separation, port silence during reset, row framing after a core reset
      - R9, R10, S5
+   * - handshake
+     - Second master only. A core reset of 12 cycles in each clk_hk cycle of a write and of a read of LAT0, from the request to five cycles or more after the fall of reg_ack, at three phases, with reg_req lowered at once or held 40 cycles past reg_ack (384 cases). A read of STEP before each access and a read of LON0 at once after it.
+     - one answer for each transfer, by its own access, reg_ack held until reg_req falls, capture only after the acknowledge has fallen, the outcome of a core reset in each cycle of a transfer
+     - R10
    * - guard
      - Guard revision only. Thirteen grids over a mesa that lifts the window by one to three lines under each GUARD of 0 to 3, and by four lines under GUARD = 3. GUARD rewritten in back-to-back transfers through the grid of the misses run. A START with lines in flight and GUARD = 3 before plateaus that jump past the ring and onto a full ring. GUARD = 3 and a core reset in mid-image.
      - eviction guard in the base update, STRIP_CTRL written while busy and during a hold, read-back, core reset clears GUARD
      - E1, E3
 
-For a reset during a transfer the testbench expects the following, from the specification, section Resets. After a housekeeping reset a write always lands and a read returns the register. After a core reset, or both, the access counts only if reg_ack was seen after the core reset ended: a write then lands and a read returns zero. Otherwise the access was made before the reset, so a write is cleared by it and a read returns the old value. A transfer lasts at most 27 clk_core cycles from request to the fall of reg_ack, so the 36 offsets cover it.
+For a reset during a transfer the testbench expects the following, from the specification, section Resets. After a housekeeping reset a write always lands and a read returns the register. After a core reset, or both, a write lands and a read returns zero if reg_ack rose after the core reset ended. Otherwise the access was made before the reset and is not made again, so a write is cleared by the reset and a read returns the old value. Without a reset, a transfer of the resets run lasts at most 18.2 clk_core cycles from request to the fall of reg_ack, so the 36 offsets cover it.
 
-The interface asks for reg_addr, reg_we and reg_wdata to be stable only until reg_ack rises. One case of the resets run keeps reg_req high after reg_ack, moves the bus to a write of LON_OFF and then resets the core. The clk_hk side captures the bus only when a request starts, so the core repeats the first access. A repeated write lands on the reset register file, a repeated read returns zero, and LON_OFF must read zero afterwards. With the bus captured again during the transfer, in both the model and the design, the run fails on the repeated read.
+The interface asks for reg_addr, reg_we and reg_wdata to be stable only until reg_ack rises. One case of the resets run keeps reg_req high after reg_ack, moves the bus to a write of LON_OFF and then resets the core. reg_ack must stay high through the reset and for the 20 clk_hk cycles after it, and the access is not made again. A write of LAT_OFF is therefore cleared by the reset, and LAT_OFF and LON_OFF must both read zero afterwards.
+
+Another case raises a write of LAT0 four clk_hk cycles into a core reset of 30 cycles and moves the bus to a write of LON_OFF one cycle later, before reg_ack. The interface asks for a stable bus until reg_ack, so this goes beyond it. The specification, however, takes the bus only at the edge that captures the request, and the core makes the access some seven edges later, after the release. LAT0 must then read the first value and LON_OFF zero. Since the core is never asked again after reg_ack, no legal transfer shows a bus captured a second time while a request waits (mutant ``!req_hk`` stuck at 1 under Mutants).
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The handshake run uses the second master only. Its requests rise 1 ns after reg_ack falls, so the core's acknowledge of the last transfer is often still in the synchronizer when the next request rises. Each case makes these transfers in turn:
+
+* a write of STEP and, before a read, a write of LAT0, then a read of STEP, which leaves a known nonzero value in the core's read data register;
+* the swept access, a write or a read of LAT0, with reg_req lowered at once after reg_ack or held for 40 clk_hk cycles past it;
+* a read of LON0 as soon as reg_ack is low and the reset has begun, then a write and read-back of LAT_OFF and a read of LAT0.
+
+A core reset of 12 clk_core cycles begins k clk_hk cycles after the rising edge before the request, 2.38, 9.05 or 15.71 ns after that edge (a third of a clk_core cycle, then thirds of the clk_hk cycle). k runs from 0 to 11 when reg_req is lowered at once and from 0 to 51 when it is held, so at least the last five offsets of each phase fall after reg_ack has fallen. The reset's edges are moved off the clock edges as for every reset. The 384 cases take about 91,000 clk_core cycles.
+
+The testbench checks, from the ports alone:
+
+* LON0 reads zero, its own value after a core reset. A stale acknowledge would answer this read with the value of STEP.
+* If reg_ack rose before the reset was released, a write leaves LAT0 at zero and a read returns the old value. If it rose after the release, LAT0 reads the written value and a read returns zero.
+* LAT_OFF reads back its write.
+* For each access and mode, some reg_ack rose during the reset, some after the release, and some reset began after reg_ack had fallen. With reg_req held, some reset also fell while reg_ack was high.
+
+The rules on reg_ack under Checks apply to every transfer. The outcomes in the base revision's run:
+
+======  ============  ==========  ==========  ===========  =============  ================
+access  reg_req held  reg_ack     reg_ack     reg_ack      reset with     reset after
+                      before the  during the  after the    reg_ack held   reg_ack fell
+                      reset       reset       release
+======  ============  ==========  ==========  ===========  =============  ================
+write   at once       21          3           12           0              15
+read    at once       18          6           12           0              15
+write   40 cycles     139         7           10           110            17
+read    40 cycles     139         5           12           110            16
+======  ============  ==========  ==========  ===========  =============  ================
 
 Requests left on the port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,6 +250,7 @@ Limits
 * Pixel values are checked only by the model comparison. The independent checks cover counts, framing, BACKGROUND, registers and stream rules.
 * The guard run belongs to the guard revision's configuration only. It was also built for the base revision and run once by hand, where it passes with every lift refetching and STRIP_CTRL reading zero.
 * Coverage is not yet part of CI. It joins at RTL freeze.
+* Only core resets are swept against the second master. Housekeeping resets during a transfer are made by the first master, in the resets run.
 
 Mutants
 -------
@@ -224,23 +263,27 @@ runs                all modules         control logic
 ten runs            27 of 30            18 of 20
 eleven runs         29 of 30            19 of 20
 with assertions     29 of 30            19 of 20
+repaired port       28 of 30            19 of 20
+with the moved bus  29 of 30            19 of 20
 ==================  ==================  ==================
 
-The last row is from the RTL with the assertions described below (``signoff run signoff/ortho_engine.toml -j 2 --only design,bench,coverage,mutants``). Its draw, its verdicts and the runs that catch each mutant are the same as without them.
+The third row is from the RTL with the assertions described below (``signoff run signoff/ortho_engine.toml -j 2 --only design,bench,coverage,mutants``). Its draw, its verdicts and the runs that catch each mutant are the same as without them.
+
+The last two rows are from the RTL with the repaired register port and the base revision's twelve runs, before and after the write with a moved bus joined the resets run (``signoff run signoff/ortho_engine.toml -j 6 --only design,bench,coverage,mutants``). The draw is the same as before the repair, but the repair left ``!req_hk`` stuck at 1 unseen by every legal transfer.
 
 The draw numbers the mutants anew whenever the RTL moves, so they are named here by place and change.
 
 ==========================================================  ==============  ==============================================================
 mutant                                                      verdict         test or reason
 ==========================================================  ==============  ==============================================================
-``!req_hk`` stuck at 1 in ``u_regs.capture``                caught, resets  The bus is captured again while reg_req is high and the acknowledge is low. After reg_ack the bus may change, and a core reset then drops the acknowledge, so the repeated access takes the moved bus and writes LON_OFF.
+``!req_hk`` stuck at 1 in ``u_regs.capture``                caught, resets  The bus is captured again while a request waits. The core is never asked again after reg_ack, so a bus moved after reg_ack never reaches it. The resets run moves the bus after the capture of a write raised during a core reset, and the mutant's access then writes LON_OFF instead of LAT0.
 ``lreq_spare_data[7]`` stuck at 0                           caught, wide    Requests for lines 234 to 255 wait in the second entry of the request buffer while lreq_ready is low. The earlier runs with a random lreq_ready request only lines with bit 7 clear.
 ``tile_x_q[0]`` stuck at 0 in the tile-column increment     caught, wide    The column count steps from 1 to 2 only in a grid three tiles across. The mutant repeats column 1, so the walk never ends the tile row.
 ``stall`` stuck at 0 in the normalizer's ``slot_end``       survives        Not reachable. ``hold`` is loaded only for phase 0, and ``fifo_full_q`` rises only with the push at a slot end, so ``stall`` is never high in phase II-1, where ``slot_end`` is decoded. The assertion ``no_stall_in_last_phase`` checks this in every run.
 ``phase == ROUND_PHASE`` inverted in the sample divider     survives        Not reachable. The mutant loads the rounded position in every phase but the rounding phase. The scaled quotient, the sign and SAMP_OFF are all fixed from the rounding phase to the slot end (set-up writes are ignored while busy), and the position is used only at the slot end, so both load the same value. A test at the edges of a sixteenth does not change that. The assertion ``rounded_position_fixed`` checks that the value is fixed in every run.
 ==========================================================  ==============  ==============================================================
 
-Each of the five was also applied by hand to a copy of the RTL and built into the testbench. The first three fail the runs named, through the model comparison, and the last two pass all eleven runs.
+Each of the five was also applied by hand to a copy of the RTL and built into the testbench. The first three fail the runs named, through the model comparison, and the last two pass all eleven runs. Applied again to the repaired RTL, ``!req_hk`` stuck at 1 fails the resets run through the model comparison (reg_rdata at cycle 12,578) and passes the handshake run.
 
 Assertions behind the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,7 +318,7 @@ The second change moves no output. Built with ``--no-assert``, that copy passes 
 Both revisions
 ~~~~~~~~~~~~~~
 
-We ran the function checks of both configurations on the present RTL and testbench, the base with its eleven runs and the guard revision with twelve (``signoff run signoff/ortho_engine.toml --only design,bench,coverage,mutants -j 2`` and the same for signoff/ortho_engine_eco.toml, which ``make guard-checks`` runs).
+We ran the function checks of both configurations on the present RTL and testbench, each with its twelve runs (``signoff run signoff/ortho_engine.toml --only design,bench,coverage,mutants -j 6`` and the same for signoff/ortho_engine_eco.toml, which ``make guard-checks`` runs).
 
 ==================  ==================  ==================
 revision            all modules         control logic
@@ -284,7 +327,7 @@ base                29 of 30            19 of 20
 guard               29 of 30            19 of 20
 ==================  ==================  ==================
 
-Both draws are the same apart from the run that caught mutant 0, and the survivors are the two above. The draw put no mutant in the guard logic, which is a few expressions among some 40,000 cells, so we placed ten there by hand, each in a copy of the patched RTL, and ran the guard, registers and resets runs on it:
+Both draws are the same, with the same verdicts and the same runs catching each mutant, and the survivors are the two above. The draw put no mutant in the guard logic, which is a few expressions among some 40,000 cells, so we placed ten there by hand, each in a copy of the patched RTL, and ran the guard, registers and resets runs on it:
 
 ======================================================================  ==============================================================
 mutant                                                                  first failure

@@ -68,7 +68,7 @@
       "+test=tiles",
       "+test=wide",
       "+test=images",
-      "+test=registers",
+      "+test=registers+handshake",
       "+test=resets",
       "+test=guard"
     ],

@@ -300,6 +300,48 @@ module ortho_engine_tb;
     end
   end
 
+  // HANDSHAKE RULES
+  // reg_req and reg_ack are taken at each rising clk_hk edge, as the design sees them, and the
+  // new reg_ack is judged at the falling edge after it. The first master moves reg_req at that
+  // falling edge, so reg_req is never read there.
+  logic        request_at_edge = 1'b0;
+  logic        ack_at_edge = 1'b0;
+  int          ack_rises = 0;                  // rises of reg_ack since reg_req rose
+  logic        hk_reset_in_request = 1'b0;
+
+  always @(posedge clk_hk) begin
+    request_at_edge <= reg_req;
+    ack_at_edge <= reg_ack;
+  end
+
+  always @(negedge clk_hk) begin
+    if (hk_seen_reset && rst_hk_n) begin
+      if (ack_at_edge === 1'b0 && reg_ack === 1'b1 && request_at_edge !== 1'b1)
+        fail("reg_ack rose at an edge that saw reg_req low");
+      if (ack_at_edge === 1'b1 && reg_ack === 1'b0 && request_at_edge !== 1'b0)
+        fail("reg_ack fell at an edge that saw reg_req high");
+      if (ack_at_edge === 1'b1 && reg_ack === 1'b1 && request_at_edge === 1'b0)
+        fail("reg_ack stayed high at an edge that saw reg_req low");
+    end
+  end
+
+  // An hk reset drops reg_ack and restarts a request still held, so it may answer twice.
+  always @(posedge reg_req) begin
+    ack_rises = 0;
+    hk_reset_in_request = !rst_hk_n;
+  end
+
+  always @(negedge rst_hk_n)
+    hk_reset_in_request = 1'b1;
+
+  always @(posedge reg_ack) begin
+    if (hk_seen_reset && rst_hk_n) begin
+      ack_rises++;
+      if (ack_rises > 1 && !hk_reset_in_request)
+        fail($sformatf("reg_ack rose twice in one transfer on address %0h", reg_addr));
+    end
+  end
+
   // PORTS IN RESET
   always @(negedge clk_core) begin
     if (core_seen_reset && !rst_core_n) begin
@@ -314,8 +356,10 @@ module ortho_engine_tb;
   end
 
   // WATCHDOG
+  longint      run_start = 0;             // cycle at which the current run began
+
   always @(posedge clk_core)
-    if (cycle > watchdog_cycles)
+    if (cycle - run_start > watchdog_cycles)
       fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_cycles));
 
   // OUTPUT CHECKS
@@ -455,6 +499,59 @@ module ortho_engine_tb;
   task automatic clear_shadow();
     for (int address = 0; address < 256; address++)
       shadow[address] = 32'h0;
+  endtask
+
+  // SECOND REGISTER MASTER
+  // This master looks at reg_ack just after each rising edge of clk_hk and changes its inputs
+  // 1 ns after that edge, so reg_req falls 1 ns after reg_ack rises and the next request rises
+  // 1 ns after reg_ack falls, the earliest that the handshake allows.
+  realtime     edge_ack_time = 0.0;        // rising edge at which reg_ack rose
+  realtime     edge_fall_time = 0.0;       // rising edge at which reg_ack fell
+
+  task automatic next_hk_edge();
+    @(posedge clk_hk);
+    #1.0;
+  endtask
+
+  task automatic edge_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
+                               input int hold, output logic [31:0] read_data);
+    int waited;
+    while (reg_ack !== 1'b0)
+      next_hk_edge();
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      next_hk_edge();
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("reg_ack stuck at 0 on address %0h", address));
+    end
+    edge_ack_time = $realtime - 1.0;
+    read_data = reg_rdata;
+
+    repeat (hold)
+      next_hk_edge();
+    reg_req = 1'b0;
+    next_hk_edge();
+    edge_fall_time = $realtime - 1.0;
+  endtask
+
+  task automatic edge_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    edge_transfer(1'b1, address, data, 0, ignored);
+    if ((!engine_busy || address == STRIP_CTRL) && address != CTRL && address != STATUS)
+      shadow[address] = data & read_mask(address);
+  endtask
+
+  task automatic edge_check(input logic [7:0] address);
+    logic [31:0] data;
+    edge_transfer(1'b0, address, 32'h0, 0, data);
+    if (data !== shadow[address])
+      fail($sformatf("register %0h reads %0h, expected %0h", address, data, shadow[address]));
   endtask
 
   // STATUS
@@ -1361,13 +1458,15 @@ module ortho_engine_tb;
     reg_check(LAT_OFF);
   endtask
 
-  // A transfer held past its acknowledge, with the bus moved to a write of another register,
-  // then a core reset. The core repeats the access with the bus captured when the request rose,
-  // so the moved bus must never land. The first access is a write or a read of LAT_OFF.
+  // A transfer held past its acknowledge, with the bus moved to a write of LON_OFF, then a core
+  // reset. The clk_hk side captures the bus only when a request starts and the core is not asked
+  // again once reg_ack has risen, so neither the first access nor the moved bus may land after the
+  // release. reg_req is held for 20 clk_hk cycles after the release, long enough for a repeated
+  // access to be answered.
   task automatic reset_after_ack(input logic write);
     logic [31:0] pattern;
     logic [31:0] data;
-    pattern = next_random() & 32'h00FF_FFFF;
+    pattern = (next_random() & 32'h00FF_FFFF) | 32'h1;
     if (!write)
       reg_write(LAT_OFF, pattern);
     @(negedge clk_hk);
@@ -1377,21 +1476,48 @@ module ortho_engine_tb;
     reg_req = 1'b1;
     @(negedge clk_hk);
     wait_ack(1'b1);
+    data = reg_rdata;
     reg_we = 1'b1;
     reg_addr = LON_OFF;
     reg_wdata = ~pattern;
     core_reset(12);
-    wait_ack(1'b0);
-    wait_ack(1'b1);
-    data = reg_rdata;
+    repeat (20) @(negedge clk_hk);
     reg_req = 1'b0;
     @(negedge clk_hk);
     wait_ack(1'b0);
-    if (write)
-      shadow[LAT_OFF] = pattern;
-    else if (data !== 32'h0)
-      fail($sformatf("read repeated after a core reset gave %0h", data));
+    if (!write && data !== pattern)
+      fail($sformatf("read held across a core reset gave %0h, expected %0h", data, pattern));
     check_all_registers();
+  endtask
+
+  // A write of LAT0 raised during a long core reset, with the bus moved to a write of LON_OFF one
+  // cycle later. The interface asks for a stable bus until reg_ack, so this goes beyond it on
+  // purpose. The bus is taken only at the edge that captures the request, and the core, held in
+  // reset, makes the access some seven edges later. The request waits four cycles into the reset,
+  // so that the acknowledge of the last transfer has left the synchronizer and the first rising
+  // edge captures it.
+  task automatic moved_bus_in_reset();
+    fork
+      core_reset(30);
+      begin
+        wait (!rst_core_n);
+        repeat (4) @(negedge clk_hk);
+        reg_we = 1'b1;
+        reg_addr = LAT0;
+        reg_wdata = 32'h00A5_5A3C;
+        reg_req = 1'b1;
+        @(negedge clk_hk);
+        reg_addr = LON_OFF;
+        reg_wdata = 32'h005A_A5C3;
+        wait_ack(1'b1);
+        reg_req = 1'b0;
+        @(negedge clk_hk);
+        wait_ack(1'b0);
+      end
+    join
+    shadow[LAT0] = 32'h00A5_5A3C;
+    reg_check(LAT0);
+    reg_check(LON_OFF);
   endtask
 
   task automatic run_resets();
@@ -1440,6 +1566,7 @@ module ortho_engine_tb;
       fail("register access acknowledged during the core reset");
     if (data !== 32'h0)
       fail($sformatf("read after a core reset gave %0h", data));
+    moved_bus_in_reset();
 
     // a reset in each cycle of a transfer
     for (int kind = 0; kind < 3; kind++)
@@ -1522,6 +1649,116 @@ module ortho_engine_tb;
     engine_busy = 1'b1;
     finish_grid();
     background_only = 1'b0;
+  endtask
+
+  // HANDSHAKE
+  // A minimum core reset is swept over a write and a read of LAT0 by the second master, one clk_hk
+  // cycle at a time from the cycle in which reg_req rises, and at three phases of the cycle. The
+  // master lowers reg_req as soon as it sees reg_ack (hold 0) or 40 cycles later. A read of STEP
+  // just before each access leaves a known value in the core's read data, which a stale
+  // acknowledge would carry into the read of LON0 that follows the reset.
+  int          core_resets_seen = 0;
+  int          answered_before [2][2] = '{default: '{default: 0}};   // reg_ack before the reset, by mode and access
+  int          answered_within [2][2] = '{default: '{default: 0}};   // reg_ack during the reset
+  int          answered_after [2][2] = '{default: '{default: 0}};    // reg_ack after the release
+  int          reset_while_held [2][2] = '{default: '{default: 0}};  // reset with reg_ack and reg_req high
+  int          reset_after_end [2][2] = '{default: '{default: 0}};   // reset after reg_ack fell
+
+  always @(negedge rst_core_n)
+    core_resets_seen++;
+
+  task automatic handshake_case(input int mode, input int access, input int offset, input realtime phase);
+    logic        write;
+    int          hold;
+    int          resets;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] next_data;
+    realtime     answered;
+    realtime     ended;
+    realtime     reset_begin;
+    write = (access == 0);
+    hold = (mode == 0) ? 0 : 40;
+    value = write ? (next_random() & 32'h00FF_FFFF) | 32'h1 : 32'h0;
+    old_value = (next_random() & 32'h00FF_FFFF) | 32'h1;
+
+    // known read data
+    edge_write(STEP, next_random() | 32'h1);
+    if (!write)
+      edge_write(LAT0, old_value);
+    edge_check(STEP);
+
+    // access, reset and the next transfer
+    resets = core_resets_seen;
+    fork
+      begin
+        edge_transfer(write, LAT0, value, hold, data);
+        answered = edge_ack_time;
+        ended = edge_fall_time;
+        while (core_resets_seen == resets)
+          next_hk_edge();
+        edge_transfer(1'b0, LON0, 32'h0, 0, next_data);
+      end
+      begin
+        wait (reg_req);
+        #(20.0 * offset + phase - 1.0);
+        core_reset(12);
+      end
+    join
+    reset_begin = core_release_time - 12 * period_ns;
+    if (next_data !== shadow[LON0])
+      fail($sformatf("LON0 reads %0h after a core reset at cycle %0d of an access to LAT0", next_data, offset));
+
+    // outcome of the access
+    if (answered < core_release_time) begin
+      if (!write && data !== old_value)
+        fail($sformatf("read of LAT0 answered before the release gave %0h, expected %0h", data, old_value));
+    end else if (write) begin
+      shadow[LAT0] = value;
+    end else if (data !== 32'h0) begin
+      fail($sformatf("read of LAT0 answered after the release gave %0h", data));
+    end
+    edge_write(LAT_OFF, next_random());
+    edge_check(LAT_OFF);
+    edge_check(LAT0);
+
+    if (answered < reset_begin)
+      answered_before[mode][access]++;
+    else if (answered < core_release_time)
+      answered_within[mode][access]++;
+    else
+      answered_after[mode][access]++;
+    if (answered < reset_begin && ended > core_release_time)
+      reset_while_held[mode][access]++;
+    if (ended < reset_begin)
+      reset_after_end[mode][access]++;
+  endtask
+
+  task automatic run_handshake();
+    int    spans [2] = '{12, 52};
+    string names [2] = '{"write", "read"};
+    watchdog_cycles = 120000;
+    sink_mode = 0;
+
+    for (int mode = 0; mode < 2; mode++)
+      for (int access = 0; access < 2; access++)
+        for (int phase = 0; phase < 3; phase++)
+          for (int offset = 0; offset < spans[mode]; offset++)
+            handshake_case(mode, access, offset, period_ns / 3.0 + phase * 20.0 / 3.0);
+
+    // every outcome reached in each mode
+    for (int mode = 0; mode < 2; mode++)
+      for (int access = 0; access < 2; access++) begin
+        $display("handshake: %s held %0d cycles: reg_ack before the reset %0d, during it %0d, after it %0d; reset with reg_ack held %0d, after the transfer %0d",
+                 names[access], (mode == 0) ? 0 : 40, answered_before[mode][access], answered_within[mode][access],
+                 answered_after[mode][access], reset_while_held[mode][access], reset_after_end[mode][access]);
+        if (answered_within[mode][access] == 0 || answered_after[mode][access] == 0 || reset_after_end[mode][access] == 0)
+          fail($sformatf("the sweep of the %s held %0d cycles misses an outcome", names[access], (mode == 0) ? 0 : 40));
+        if (mode == 1 && reset_while_held[mode][access] == 0)
+          fail($sformatf("no core reset fell while the %s held reg_ack", names[access]));
+      end
+    check_all_registers();
   endtask
 
   // EVICTION GUARD
@@ -1706,27 +1943,46 @@ module ortho_engine_tb;
   endtask
 
   // RUN SELECTION
+  // +test may name several runs joined by '+', made one after another in one simulation. The guard
+  // revision's bench joins registers and handshake, because sign-off takes at most twelve runs a bench.
+  string       runs [$];
+
   initial begin
+    string name;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    name = "";
+    foreach (test[i]) begin
+      if (test[i] == "+") begin
+        runs.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test[i]};
+      end
+    end
+    runs.push_back(name);
     for (int address = 0; address < 256; address++)
       shadow[address] = 32'h0;
     power_on();
-    case (test)
-      "workload": run_workload();
-      "misses": run_misses();
-      "refetch": run_refetch();
-      "jumps": run_jumps();
-      "edges": run_edges();
-      "backpressure": run_backpressure();
-      "tiles": run_tiles();
-      "wide": run_wide();
-      "images": run_images();
-      "registers": run_registers();
-      "resets": run_resets();
-      "guard": run_guard();
-      default: fail($sformatf("unknown run %s", test));
-    endcase
+    foreach (runs[i]) begin
+      run_start = cycle;
+      case (runs[i])
+        "workload": run_workload();
+        "misses": run_misses();
+        "refetch": run_refetch();
+        "jumps": run_jumps();
+        "edges": run_edges();
+        "backpressure": run_backpressure();
+        "tiles": run_tiles();
+        "wide": run_wide();
+        "images": run_images();
+        "registers": run_registers();
+        "resets": run_resets();
+        "handshake": run_handshake();
+        "guard": run_guard();
+        default: fail($sformatf("unknown run %s", runs[i]));
+      endcase
+    end
     pass();
   end
 
