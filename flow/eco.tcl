@@ -48,6 +48,44 @@ foreach corner {slow fast} {
 }
 set before [instance_states]
 
+# CLOCK SLEW
+# A leaf whose flops stand in two pair channels is routed round the bank column at several times its estimated
+# length, so the tree stage's estimate misses its far flops. On the layout of commit 90bef73 one such leaf,
+# 935 um of wire for a span of 380 um, gave a flop 154.5 ps of clock slew at sign-off's typical corner, over
+# the limit of 150 ps, where the tree stage had estimated 86 ps at the slow corner. Extracted, the typical
+# corner's clock slew was 0.62 to 0.73 times the slow corner's, so a clock pin under 190 ps at the slow corner
+# is under 140 ps at the typical one. A pin over it gets a buf_16 as leaf driver, which took that flop to
+# 121 ps, and its two clock nets are routed again. This is done ahead of the timing repair, which then sees the
+# earlier clock edge at those flops.
+set clock_slew_bound 0.19
+set clock_drivers [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+      continue
+    }
+    set pin [sta::db_pin_to_sta $iterm]
+    set output [$net getFirstOutput]
+    if {$output ne "NULL" && [get_property $pin slew_max] > $clock_slew_bound} {
+      set driver [$output getInst]
+      dict set clock_drivers [$driver getName] $driver
+    }
+  }
+}
+set clock_reroute {}
+dict for {name driver} $clock_drivers {
+  if {[[$driver getMaster] getName] ne "sg13g2_buf_8"} {
+    puts "clock slew: [$driver getName] ([[$driver getMaster] getName]) drives a pin over $clock_slew_bound ns and is left as it is"
+    continue
+  }
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] sg13g2_buf_16
+  lappend clock_reroute [[$driver findITerm A] getNet] [[$driver findITerm X] getNet]
+}
+puts "clock slew: [llength $clock_reroute] nets of [dict size $clock_drivers] leaf drivers over $clock_slew_bound ns at the slow corner"
+
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
 puts "repair design: [expr {[clock seconds] - $start}] s"
@@ -67,6 +105,17 @@ global_connect
 # LEGALIZATION AND ROUTING
 legalize_repairs $before
 set touched_nets [changed_nets $before]
+
+# The routing of the repairs leaves clock nets alone, so the wires of the resized leaves are removed here and
+# a pin of each net is taken off and put back for the incremental global route.
+foreach net $clock_reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [$net getFirstOutput]
+  $iterm disconnect
+  $iterm connect $net
+}
 
 # Each net to route again gets a pin taken off and put back, which the incremental global route follows.
 foreach name $reroute_nets {
@@ -128,3 +177,15 @@ if {$electrical > 0} {
 
 # TIMING AFTER THE ECO
 report_eco_timing after
+set clock_slew 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isClocked]} {
+      set clock_slew [expr {max($clock_slew, [get_property [sta::db_pin_to_sta $iterm] slew_max])}]
+    }
+  }
+}
+puts [format "clock slew after: %.3f ns at the slow corner, against %.2f ns" $clock_slew $clock_slew_bound]
