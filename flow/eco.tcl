@@ -58,21 +58,28 @@ set before [instance_states]
 # 121 ps, and its two clock nets are routed again. This is done ahead of the timing repair, which then sees the
 # earlier clock edge at those flops.
 set clock_slew_bound 0.19
-set clock_drivers [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+proc clock_input_slews {} {
+  set slews {}
+  foreach net [get_nets -hierarchical *] {
+    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
       continue
     }
-    set pin [sta::db_pin_to_sta $iterm]
-    set output [$net getFirstOutput]
-    if {$output ne "NULL" && [get_property $pin slew_max] > $clock_slew_bound} {
-      set driver [$output getInst]
-      dict set clock_drivers [$driver getName] $driver
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lappend slews [list [get_property $pin slew_max] [sta::sta_to_db_pin $pin]]
     }
+  }
+  if {![llength $slews]} {
+    error "no input pin found on a clock net"
+  }
+  return $slews
+}
+set clock_drivers [dict create]
+foreach slew [clock_input_slews] {
+  lassign $slew value iterm
+  set output [[$iterm getNet] getFirstOutput]
+  if {$value > $clock_slew_bound && $output ne "NULL"} {
+    set driver [$output getInst]
+    dict set clock_drivers [$driver getName] $driver
   }
 }
 set clock_reroute {}
@@ -81,7 +88,7 @@ dict for {name driver} $clock_drivers {
     puts "clock slew: [$driver getName] ([[$driver getMaster] getName]) drives a pin over $clock_slew_bound ns and is left as it is"
     continue
   }
-  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] sg13g2_buf_16
+  $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
   lappend clock_reroute [[$driver findITerm A] getNet] [[$driver findITerm X] getNet]
 }
 puts "clock slew: [llength $clock_reroute] nets of [dict size $clock_drivers] leaf drivers over $clock_slew_bound ns at the slow corner"
@@ -177,15 +184,5 @@ if {$electrical > 0} {
 
 # TIMING AFTER THE ECO
 report_eco_timing after
-set clock_slew 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isClocked]} {
-      set clock_slew [expr {max($clock_slew, [get_property [sta::db_pin_to_sta $iterm] slew_max])}]
-    }
-  }
-}
+set clock_slew [tcl::mathfunc::max {*}[lmap slew [clock_input_slews] {lindex $slew 0}]]
 puts [format "clock slew after: %.3f ns at the slow corner, against %.2f ns" $clock_slew $clock_slew_bound]
