@@ -56,25 +56,29 @@ set before [instance_states]
 # corner's clock slew was 0.62 to 0.73 times the slow corner's, so a clock pin under 190 ps at the slow corner
 # is under 140 ps at the typical one. A pin over it gets a buf_16 as leaf driver, which took that flop to
 # 121 ps, and its two clock nets are routed again. This is done ahead of the timing repair, which then sees the
-# earlier clock edge at those flops.
+# earlier clock edge at those flops. Sign-off judges the clock pins of registers, clock gates and SRAMs, and
+# so does this step.
 set clock_slew_bound 0.19
-proc clock_input_slews {} {
+proc clock_sink_slews {} {
   set slews {}
   foreach net [get_nets -hierarchical *] {
     if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
       continue
     }
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      lappend slews [list [get_property $pin slew_max] [sta::sta_to_db_pin $pin]]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[$iterm isClocked]} {
+        lappend slews [list [get_property $pin slew_max] $iterm]
+      }
     }
   }
   if {![llength $slews]} {
-    error "no input pin found on a clock net"
+    error "no clock pin of a register, clock gate or SRAM found on a clock net"
   }
   return $slews
 }
 set clock_drivers [dict create]
-foreach slew [clock_input_slews] {
+foreach slew [clock_sink_slews] {
   lassign $slew value iterm
   set output [[$iterm getNet] getFirstOutput]
   if {$value > $clock_slew_bound && $output ne "NULL"} {
@@ -184,5 +188,5 @@ if {$electrical > 0} {
 
 # TIMING AFTER THE ECO
 report_eco_timing after
-set clock_slew [tcl::mathfunc::max {*}[lmap slew [clock_input_slews] {lindex $slew 0}]]
+set clock_slew [tcl::mathfunc::max {*}[lmap slew [clock_sink_slews] {lindex $slew 0}]]
 puts [format "clock slew after: %.3f ns at the slow corner, against %.2f ns" $clock_slew $clock_slew_bound]
