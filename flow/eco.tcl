@@ -97,6 +97,15 @@ dict for {name driver} $clock_drivers {
 }
 puts "clock slew: [llength $clock_reroute] nets of [dict size $clock_drivers] leaf drivers over $clock_slew_bound ns at the slow corner"
 
+# A swapped master leaves the parasitics of its nets in a state that repair_design refuses (EST-0104), so
+# the estimate and the extraction are read again.
+if {[llength $clock_reroute]} {
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(REPORT_DIR) before_$corner.spef]
+  }
+}
+
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
 puts "repair design: [expr {[clock seconds] - $start}] s"
