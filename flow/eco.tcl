@@ -29,23 +29,6 @@ foreach {-> name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
 close $channel
 puts "nets to route again for antennas: [llength $reroute_nets]"
 report_eco_timing before
-
-# REPAIR
-# The incremental global route starts ahead of the repair, so that it follows every net that the repair
-# touches. The margins cover the estimate that new and resized nets get until they are routed.
-set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
-global_route -start_incremental
-
-# Without an estimate of its own the resizer times the nets that it changes by wire load models, which gave
-# repairs that the extraction then undid. The global route estimate is made first and the extracted
-# parasitics are read over it, so that only new and changed nets keep the estimate.
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $::env(REPORT_DIR) before_$corner.spef]
-}
 set before [instance_states]
 
 # CLOCK SLEW
@@ -54,10 +37,10 @@ set before [instance_states]
 # 935 um of wire for a span of 380 um, gave a flop 154.5 ps of clock slew at sign-off's typical corner, over
 # the limit of 150 ps, where the tree stage had estimated 86 ps at the slow corner. Extracted, the typical
 # corner's clock slew was 0.62 to 0.73 times the slow corner's, so a clock pin under 190 ps at the slow corner
-# is under 140 ps at the typical one. A pin over it gets a buf_16 as leaf driver, which took that flop to
-# 121 ps, and its two clock nets are routed again. This is done ahead of the timing repair, which then sees the
-# earlier clock edge at those flops. Sign-off judges the clock pins of registers, clock gates and SRAMs, and
-# so does this step.
+# is under 140 ps at the typical one. A pin over it gets a buf_16 as leaf driver, which took that flop to 121
+# ps, and its two clock nets are routed again. This is done ahead of the global route and the timing repair,
+# which then see the new driver and the earlier clock edge at those flops. Sign-off judges the clock pins of
+# registers, clock gates and SRAMs, and so does this step.
 set clock_slew_bound 0.19
 proc clock_sink_slews {} {
   set slews {}
@@ -97,13 +80,21 @@ dict for {name driver} $clock_drivers {
 }
 puts "clock slew: [llength $clock_reroute] nets of [dict size $clock_drivers] leaf drivers over $clock_slew_bound ns at the slow corner"
 
-# A swapped master leaves the parasitics of its nets in a state that repair_design refuses (EST-0104), so
-# the estimate and the extraction are read again.
-if {[llength $clock_reroute]} {
-  estimate_parasitics -global_routing
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file join $::env(REPORT_DIR) before_$corner.spef]
-  }
+# REPAIR
+# The incremental global route starts ahead of the repair, so that it follows every net that the repair
+# touches. The margins cover the estimate that new and resized nets get until they are routed.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+global_route -start_incremental
+
+# Without an estimate of its own the resizer times the nets that it changes by wire load models, which gave
+# repairs that the extraction then undid. The global route estimate is made first and the extracted
+# parasitics are read over it, so that only new and changed nets keep the estimate.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(REPORT_DIR) before_$corner.spef]
 }
 
 set start [clock seconds]
