@@ -29,18 +29,18 @@ foreach {-> name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
 close $channel
 puts "nets to route again for antennas: [llength $reroute_nets]"
 report_eco_timing before
-set before [instance_states]
 
 # CLOCK SLEW
 # A leaf whose flops stand in two pair channels is routed round the bank column at several times its estimated
-# length, so the tree stage's estimate misses its far flops. On the layout of commit 90bef73 one such leaf,
-# 935 um of wire for a span of 380 um, gave a flop 154.5 ps of clock slew at sign-off's typical corner, over
-# the limit of 150 ps, where the tree stage had estimated 86 ps at the slow corner. Extracted, the typical
-# corner's clock slew was 0.62 to 0.73 times the slow corner's, so a clock pin under 190 ps at the slow corner
-# is under 140 ps at the typical one. A pin over it gets a buf_16 as leaf driver, which took that flop to 121
-# ps, and its two clock nets are routed again. This is done ahead of the global route and the timing repair,
-# which then see the new driver and the earlier clock edge at those flops. Sign-off judges the clock pins of
-# registers, clock gates and SRAMs, and so does this step.
+# length, and the tree stage's estimate misses it. On the layout of commit 90bef73 the leaf of
+# u_strip.plan_slot[5]_reg also held two flops of the next channel up, and its 935 um of wire for a span of
+# 380 um gave that flop 154.5 ps of clock slew at sign-off's typical corner, over the limit of 150 ps, and the
+# latest clock arrival of the block. Extracted, the typical corner's clock slew was 0.62 to 0.73 times the slow
+# corner's, so a sink under 190 ps at the slow corner is under 140 ps at the typical one. A sink over it moves
+# to the nearest leaf of the same clock gate or root that has room under the fanout limit, where that leaf's
+# buffer is nearer than its own, and otherwise its buf_8 leaf buffer becomes a buf_16. The nets are routed
+# again and the design is extracted again before the timing repair, so that the repair sees the new clock
+# arrivals. Sign-off judges the clock pins of registers, clock gates and SRAMs, and so does this step.
 set clock_slew_bound 0.19
 proc clock_sink_slews {} {
   set slews {}
@@ -60,25 +60,117 @@ proc clock_sink_slews {} {
   }
   return $slews
 }
-set clock_drivers [dict create]
+
+# The first driver above a net that is not a buffer, or the net itself at a port
+proc clock_root {net} {
+  set output [$net getFirstOutput]
+  while {$output ne "NULL" && [string match sg13g2_buf_* [[[$output getInst] getMaster] getName]]} {
+    set net [[[$output getInst] findITerm A] getNet]
+    set output [$net getFirstOutput]
+  }
+  return [expr {$output eq "NULL" ? [$net getName] : [[$output getInst] getName]}]
+}
+
+# Sinks that a leaf can still take, or -1 for a net that drives anything but sinks. As in the tree stage, the
+# leaves of the strip manager and the register port take six sinks, others eight.
+proc leaf_room {net} {
+  set sinks 0
+  set limit 8
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![$iterm isClocked]} {
+      return -1
+    }
+    incr sinks
+    if {[regexp {^u_(strip|regs)\.} [[$iterm getInst] getName]]} {
+      set limit 6
+    }
+  }
+  return [expr {$limit - $sinks}]
+}
+
+proc distance {iterm inst} {
+  lassign [$iterm getAvgXY] found x y
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" && $output ne "NULL" &&
+      [string match sg13g2_buf_* [[[$output getInst] getMaster] getName]] && [leaf_room $net] >= 0} {
+    dict lappend leaves [clock_root $net] $net
+  }
+}
+
+set clock_before [instance_states]
+set clock_reroute {}
+set moved_sinks 0
+set resized_leaves 0
 foreach slew [clock_sink_slews] {
   lassign $slew value iterm
-  set output [[$iterm getNet] getFirstOutput]
-  if {$value > $clock_slew_bound && $output ne "NULL"} {
-    set driver [$output getInst]
-    dict set clock_drivers [$driver getName] $driver
-  }
-}
-set clock_reroute {}
-dict for {name driver} $clock_drivers {
-  if {[[$driver getMaster] getName] ne "sg13g2_buf_8"} {
-    puts "clock slew: [$driver getName] ([[$driver getMaster] getName]) drives a pin over $clock_slew_bound ns and is left as it is"
+  set net [$iterm getNet]
+  set output [$net getFirstOutput]
+  if {$value <= $clock_slew_bound || $output eq "NULL"} {
     continue
   }
-  $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-  lappend clock_reroute [[$driver findITerm A] getNet] [[$driver findITerm X] getNet]
+  set driver [$output getInst]
+  set nearest [distance $iterm $driver]
+  set target NULL
+  foreach leaf [dict get $leaves [clock_root $net]] {
+    if {$leaf eq $net || [leaf_room $leaf] < 1} {
+      continue
+    }
+    set reach [distance $iterm [[$leaf getFirstOutput] getInst]]
+    if {$reach < $nearest} {
+      set nearest $reach
+      set target $leaf
+    }
+  }
+  if {$target ne "NULL"} {
+    $iterm disconnect
+    $iterm connect $target
+    lappend clock_reroute $net $target
+    incr moved_sinks
+    puts "clock slew: [[$iterm getInst] getName] moved from [$net getName] to [$target getName]"
+  } elseif {[[$driver getMaster] getName] eq "sg13g2_buf_8"} {
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    lappend clock_reroute [[$driver findITerm A] getNet] $net
+    incr resized_leaves
+    puts "clock slew: [$driver getName] made sg13g2_buf_16"
+  } else {
+    puts "clock slew: [[$iterm getInst] getName] over $clock_slew_bound ns on [$net getName], left as it is"
+  }
 }
-puts "clock slew: [llength $clock_reroute] nets of [dict size $clock_drivers] leaf drivers over $clock_slew_bound ns at the slow corner"
+puts "clock slew: $moved_sinks sinks moved and $resized_leaves leaf buffers resized over $clock_slew_bound ns at the slow corner"
+
+# The routing of the repairs leaves clock nets alone, so their wires are removed here and a pin of each is
+# taken off and put back for the incremental global route.
+if {[llength $clock_reroute]} {
+  set_routing_layers -signal Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4-Metal5 0.1
+  global_route -start_incremental
+  legalize_repairs $clock_before
+  foreach net [lsort -unique $clock_reroute] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [$net getFirstOutput]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  route_repairs {} clock
+  flow_save
+  extract_whole before
+  set clock_slew [tcl::mathfunc::max {*}[lmap slew [clock_sink_slews] {lindex $slew 0}]]
+  puts [format "clock slew after the clock step: %.3f ns at the slow corner" $clock_slew]
+  report_eco_timing clock
+}
 
 # REPAIR
 # The incremental global route starts ahead of the repair, so that it follows every net that the repair
@@ -96,6 +188,7 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $::env(REPORT_DIR) before_$corner.spef]
 }
+set before [instance_states]
 
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
@@ -116,17 +209,6 @@ global_connect
 # LEGALIZATION AND ROUTING
 legalize_repairs $before
 set touched_nets [changed_nets $before]
-
-# The routing of the repairs leaves clock nets alone, so the wires of the resized leaves are removed here and
-# a pin of each net is taken off and put back for the incremental global route.
-foreach net $clock_reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [$net getFirstOutput]
-  $iterm disconnect
-  $iterm connect $net
-}
 
 # Each net to route again gets a pin taken off and put back, which the incremental global route follows.
 foreach name $reroute_nets {
