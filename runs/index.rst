@@ -48,7 +48,7 @@ eco-5              3706cf3 (5d1bc5c)      ECO, routed         +0.326     0.000  
 signoff-11         3706cf3 (683cc6a)      sign-off            +0.450     0.000     +0.078        0         0         \-
 =================  =====================  ==================  =========  ========  ============  ========  ========  ============
 
-Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-5, repeated by release build 2), and the routed layout is layout.png (the final database of release build 7, drawn by flow/picture.tcl with PICTURE_WIDTH=1200 and QT_QPA_PLATFORM=offscreen). The worst paths of sign-off 11 are in worst-paths.rst and the residency loop check on the tree, route, eco and final databases of the baseline rebuild of commit a8b6edb in residency-loop.rst. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
+Area is the placed design area, standard cells and macros, as the flow reports it, without fill. The cell counts by lane count are in cell-count.rst. The placement picture of place-5 is placement.png, the congestion pictures at global route are congestion-1.png (route-1) and congestion.png (route-5, repeated by release build 2), and the routed layout is layout.png (the final database of release build 7, drawn by flow/picture.tcl with PICTURE_WIDTH=1200 and QT_QPA_PLATFORM=offscreen) and layout-build9.png (build 9's final database after eco-10, drawn the same way). The worst paths of sign-off 11 are in worst-paths.rst and the residency loop check on the tree, route, eco and final databases of the baseline rebuild of commit a8b6edb in residency-loop.rst. Route timing is from OpenROAD's own extraction with the platform's nominal rules; the sign-off figures are in signoff-1.rst.
 
 * place-1: first full netlist; the normalizer's operand decode fails (place-1.rst).
 * place-2: decode registered; the residency loop fails at the strip banks' A_MEN, which decides the registered hold (place-2.rst).
@@ -84,5 +84,10 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * d1 (place, cts-19, route-10, eco-7, final, signoff-14): dev build on release build 8's placement with the hold delay behind the pin, and its sign-off with the kit's Liberty (release-1.1.rst).
 * guard-eco-4, guard-signoff-4: the guard layout on d1's final database, with the second round's setup repair, and its sign-off of parasitics, slack and frozen (release-1.1.rst).
 * correlation-1: the flow against sign-off on release build 8's final databases of both revisions (correlation.rst).
+* place-14, cts-20, route-11, eco-8, signoff-15: build 9, ``make final`` on a clean clone of commit 90bef73, the repaired register port, and its first sign-off, which failed one flop's clock slew (register-port.rst).
+* eco-9, signoff-16: the eco stage with the buf_16 leaf buffer, and its whole sign-off with ``--record``, SIGNOFF PASS but skew 0.622 ns in the own checks (register-port.rst).
+* eco-10, signoff-17: the eco stage with the clock sink moved to the leaf of its channel, and the whole sign-off with ``--record`` that build 9's base figures come from (register-port.rst).
+* guard-eco-5 to guard-eco-7: the guard layout on eco-8 and eco-9, stopped by RSZ-0074 and then with the second round sizing only; not signed off (register-port.rst).
+* guard-eco-8, guard-signoff-5: the guard layout on eco-10 and its whole sign-off with ``--record`` (register-port.rst).
 
 From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.

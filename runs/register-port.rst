@@ -36,3 +36,93 @@ every rule on reg_ack and the read of LAT0             LON0 reads the value of S
 The old resets run did not show the fault because its register driver changes reg_req at the falling edge of clk_hk, before the rising edge at which reg_ack fell, so ``req_hk`` was always cleared.
 
 With the fix the repair left mutant ``!req_hk`` stuck at 1 in ``u_regs.capture`` unseen by every legal transfer (28 of 30 caught). The resets run now moves the bus one cycle after the capture of a write raised during a core reset, which the interface does not allow, to check the specification's rule that the bus is taken only at the capture (doc/verification.rst, Mutants). Both revisions then catch 29 of 30 mutants and 19 of 20 in control logic, with the survivors of before.
+
+Layout of both revisions
+------------------------
+
+Build 9 is a clean clone of commit 90bef73 in which ``make final`` ran from an empty build folder at eight threads. The outline and the stage scripts up to the route stage are those of commit ec7a7ca, and the later commits that the runs below name were pulled into the clone before the steps that read them. Synthesis gave 49,421 cells with buffers and 41,895 logic cells, against 49,495 and 41,969 before the repair.
+
+=====================  =======================  ==============  ==========================================
+run                    setup, slow (ns)         hold (ns)       note
+=====================  =======================  ==============  ==========================================
+cts-20                 +0.295                   +0.070 (fast)   794 SRAM hold delay cells
+route-11               +0.408                   +0.005 (fast)   the route stage's own extraction
+eco-8                  +0.280                   +0.050 (fast)   the eco stage of commit 90bef73
+signoff-15             +0.4586                  +0.0494         clocks fail: u_strip.plan_slot[5]_reg,
+                                                                154.5 ps at the typical corner
+eco-9                  +0.280                   +0.050 (fast)   the leaf buffer made a buf_16
+signoff-16             +0.4586                  +0.0504         SIGNOFF PASS; own check of skew fails,
+                                                                0.622 ns against 0.6 ns
+eco-10                 +0.280                   +0.050 (fast)   the flop moved to the leaf of its channel
+signoff-17             +0.4630                  +0.0498         SIGNOFF PASS, own checks 7 of 7
+=====================  =======================  ==============  ==========================================
+
+Sign-off 15 failed one item of its clocks check, at the flop that the eco stage now mends:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 464 s
+           fail slew/func/typ_1p20V_25C: 154.5 ps (at most 150), u_strip.plan_slot[5]_reg/CLK; 1 of 5948 pins over
+
+The tree stage had put that flop, which stands in the pair channel between strip banks 6 and 2, on a leaf with two flops of the channel between banks 5 and 1. The router took the leaf out of the column and back, 935 um of wire for a span of 380 um, where the tree stage's estimate had read 86 ps at the slow corner. A buf_16 on that leaf (eco-9) brought the slew down to 121 ps at the typical corner, but the flop kept the block's latest clock arrival, 2.486 ns, and the skew of clk_core read 0.622 ns in sign-off 16's own checks. The eco stage now moves such a sink to the nearest leaf of its own clock gate that has room (eco-10), here the leaf of the three other plan_slot flops in its channel, and routes and extracts the two leaves again before its timing repair:
+
+.. code-block:: text
+
+   clock slew: u_strip.plan_slot\[5\]_reg moved from clknet_split_16 to clknet_split_15
+   clock slew: 1 sinks moved and 0 leaf buffers resized over 0.19 ns at the slow corner
+   routing result, round clock: 0 violations, 0 antenna nets
+   clock slew after the clock step: 0.145 ns at the slow corner
+
+Sign-off 17 is ``make signoff SIGNOFF_FLAGS=--record`` on eco-10's final database, after ``make views`` and ``make publish-views``:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 493 s
+   PASS  drc          3 of 3 items passed, 2192 s
+   SIGNOFF PASS ortho_engine: 30 passed; not applicable: frozen, levels, faults, record
+   residency loop: worst slack 0.633 ns at u_strip.g_bank[2].u_sram.u_macro/A_MEN, 395 endpoints, 0 under 0.500 ns
+   PASS clk_core within 2.7 ns insertion and 0.6 ns skew
+   7 passed, 0 failed
+
+Its worst setup path is ``phase[1]_reg`` to ``u_strip.base[10]_reg/D`` at +0.463 ns, and its worst hold path ``u_strip.plan_slot[11]_reg`` to strip bank 5's A_ADDR[7] at +0.050 ns. The worst clock slew of a sink is 90.1 ps at the typical corner, at ``u_coef_file.g_word[41].value[22]_reg``. clk_core's insertion is 2.392 ns and its skew 0.528 ns. Power is 25.25 mW and the static IR drop 0.16% (1.93 mV). The record check is not applicable in a run that writes the record.
+
+The guard layout ECO stopped on build 9's first final database (guard-eco-5) in the second round of its routing step:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'eco_70937/Y' and net 'eco_25826' at grid (925200, 565200): found route to 1 pins, expected 2
+
+With the extracted parasitics read, the resizer builds its buffer trees from global routes, and those of the patch's renewed nets stop short of their pins. The second round now only sizes cells (commit 3a23742). On the same base it then took the guard's points from -0.240 to +0.203 ns in the flow's timing (guard-eco-6), and on eco-9's base from -0.213 to +0.121 ns (guard-eco-7). Both bases were replaced, and neither guard layout was signed off. guard-eco-8 is the guard layout on eco-10's final database:
+
+.. code-block:: text
+
+   points: setup WNS slow -0.313 ns after round 1, against a margin of 0.4 ns
+   after: setup WNS slow 0.168 fast 2.067, hold WNS slow 0.166 fast 0.048 ns, violators setup 0 hold 0 slew 0 capacitance 0
+   build/guard/final/ortho_engine.odb: 15 instances of the start moved, 1492 removed, limit 300 moved
+   PASS moved cells
+
+It added 658 cells, removed 206 and resized 30, and used 29 spare cells within 50 um of their cones. The two STRIP_CTRL flops went on clknet_leaf_33_clock_trunk_2 (six sinks before) and into chain 3, the shortest on clk_core with 838 flops, at positions 545 and 546. Guard sign-off 5 is ``make signoff-guard SIGNOFF_FLAGS=--record`` after ``make guard-views`` and ``make publish-views-guard``, in a second clone of the same commit with ``GUARD_BASE_DB`` on a copy of eco-10's final database. It fails on one net:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 236 s
+           fail slow_1p08V_125C: 1 of 55435 loaded nets have no or partial parasitics (unrouted or open?): u_regs.bus_wdata\[1\]
+   FAIL  routing      5 of 6 items passed, 484 s
+           fail opens: 1 of 55451 signal nets open: u_regs.bus_wdata[1] (spare_4_0_8/A0 on Metal1 at 711.288 84.820 um does not reach place15704/A)
+   FAIL  lvs          10 of 11 items passed, 791 s
+           fail opens: 1 opens: u_regs.bus_wdata[1] is in 2 pieces, the smallest with spare_4_0_8/A0 (711.36, 85.05)
+
+The patch connected the A0 pin of spare mux spare_4_0_8 to ``u_regs.bus_wdata[1]``, and the routing step left the pin off the net's wire. The patch session's list of touched nets, which the routing step reads, holds this net as ``u_regs.bus_wdata[1]``, where every other bracketed name in it is escaped (``u_regs.bus_wdata\[0\]``). We have not yet traced how that name arose or why the routing step then kept the net's old wire. The three failing items stand in signoff/pending. Every other check of guard sign-off 5 passes, with setup +0.168 ns from ``u_rpc.s3_line[1]_reg`` to ``u_strip.base[11]_reg/D`` (the guard's saturating subtract), +0.905 ns in shift mode and hold +0.048 ns, timed with the partial parasitics of that one net.
+
+The project's own checks of the guard layout pass 2 of 6 (the scan shift through all eight chains and the four-state reset simulation):
+
+.. code-block:: text
+
+   FAIL 1 partially unannotated drivers with loads after reading build/signoff/ortho_engine_eco/parasitics/slow_1p08V_125C.spef, first u_regs.bus_wdata\[1\]_reg/Q
+   insertion 2.395 ns (latest arrival, u_strip.plan_slot\[1\]_reg/CLK)
+   earliest  1.597 ns (u_regs.cfg_guard\[1\]_reg/CLK)
+   FAIL clk_core skew 0.799 ns over 0.6 ns
+   FAIL clock_leaves           1 of 324 leaves over six sinks, first: clknet_leaf_33_clock_trunk_2 8
+   2 passed, 4 failed
+
+The residency loop reads +0.624 ns, but its check stops on the open net's driver. The layout ECO put the STRIP_CTRL flops on the leaf with room nearest the register port on the shortest chain, and in build 9 that leaf already had six sinks and the block's earliest clock, so the skew and the leaf size fail. The patch session admits a leaf while its sinks and the new flops number eight at most, where the floorplan check allows a register-port leaf six, and it does not look at the leaf's clock arrival. Neither miss was seen on release build 8, where the same rule chose another leaf. Each miss stands in signoff/pending, and the guard revision of build 9 is not signed off.
