@@ -167,8 +167,14 @@ proc changed_nets {before} {
     foreach pin [lsort -unique [concat [dict keys $nets] [dict keys $old_nets]]] {
       set new_net [expr {[dict exists $nets $pin] ? [dict get $nets $pin] : ""}]
       set old_net [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+      # Each name is appended as it stands: concat would read a name as a list and drop the backslashes
+      # that escape a flattened name's brackets, and findNet then misses the net.
       if {$new_net ne $old_net} {
-        lappend touched_nets {*}[concat $new_net $old_net]
+        foreach net_name [list $new_net $old_net] {
+          if {$net_name ne ""} {
+            lappend touched_nets $net_name
+          }
+        }
         set changed 1
       }
     }

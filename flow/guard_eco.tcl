@@ -574,9 +574,14 @@ puts "sweep: $removed_count cells removed ([join [lmap {master count} $removed {
   antenna diodes left unconnected: $idle_diodes"
 
 # CLOCK, RESET AND SCAN ENABLE OF THE NEW REGISTERS
-# The clock comes from an existing leaf of the register port on the free-running clk_core with at most six
-# sinks, so that the tree's fanout limit of 8 still holds with both new registers on it. No clock buffer is
-# added. Reset and scan enable join a nearby net that carries the same signal to an existing register.
+# The clock comes from an existing leaf of the register port on the free-running clk_core that still drives
+# six sinks or fewer with the new registers on it, the floorplan's rule for leaves in the register port. No
+# clock buffer is added, so the leaf's clock must arrive with the register port's own: a leaf is taken only
+# if its latest arrival lies within 0.1 ns of the median arrival at the register port's registers on the
+# same clock, since a leaf that serves early sinks elsewhere (1.597 ns against a median of 2.03 ns on build
+# 9) widens the block's skew by the difference. Among those leaves the nearest is taken. Arrivals are the
+# latest over the loaded corners, read on the extraction of the start. Reset and scan enable join a nearby
+# net that carries the same signal to an existing register.
 
 foreach name $new_registers {
   set clock_port [lindex [dict get $guard_cells $name pins CLK] 0]
@@ -592,7 +597,28 @@ foreach name $new_registers {
 }
 set target [list [expr {$centre_x / [llength $new_registers]}] [expr {$centre_y / [llength $new_registers]}]]
 
+set leaf_sink_limit 6
+set arrival_window 0.1
+proc latest_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+set port_arrivals {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![string match u_regs.* [$inst getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" ||
+      ![is_state_master [[$inst getMaster] getName]] || [clock_source [$clock_pin getNet] 1] ne $clock_port} {
+    continue
+  }
+  lappend port_arrivals [latest_arrival $clock_pin]
+}
+if {![llength $port_arrivals]} {
+  error "no register of the register port is clocked from $clock_port"
+}
+set port_arrivals [lsort -real $port_arrivals]
+set port_median [lindex $port_arrivals [expr {[llength $port_arrivals] / 2}]]
+
 set leaves {}
+set late_or_early 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![llength [lmap iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {set iterm} else continue}]]} {
@@ -608,19 +634,26 @@ foreach net [$block getNets] {
       incr port_sinks
     }
   }
-  if {!$port_sinks || $others || [llength $sinks] + [llength $new_registers] > 8} {
+  if {!$port_sinks || $others || [llength $sinks] + [llength $new_registers] > $leaf_sink_limit} {
     continue
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [clock_source $net] ne $clock_port} {
     continue
   }
-  lappend leaves [list [distance $target [centre [$driver getInst]]] $net [llength $sinks]]
+  set arrival [tcl::mathfunc::max {*}[lmap iterm $sinks {latest_arrival $iterm}]]
+  if {abs($arrival - $port_median) > $arrival_window} {
+    incr late_or_early
+    continue
+  }
+  lappend leaves [list [distance $target [centre [$driver getInst]]] $net [llength $sinks] $arrival]
 }
 if {![llength $leaves]} {
-  error "no $clock_port leaf of the register port has room for [llength $new_registers] more sinks"
+  error "no $clock_port leaf of the register port has room for [llength $new_registers] more sinks within\
+    $leaf_sink_limit and a clock within $arrival_window ns of the port's median arrival of $port_median ns\
+    ($late_or_early leaves with room arrive outside it)"
 }
-lassign [lindex [lsort -integer -index 0 $leaves] 0] -> leaf_net leaf_sinks
+lassign [lindex [lsort -integer -index 0 $leaves] 0] -> leaf_net leaf_sinks leaf_arrival
 set leaf_driver [[$leaf_net getFirstOutput] getInst]
 lassign [centre $leaf_driver] leaf_x leaf_y
 set register_target [list [expr {([lindex $target 0] + $leaf_x) / 2}] [expr {([lindex $target 1] + $leaf_y) / 2}]]
@@ -686,8 +719,10 @@ foreach name $new_registers {
   $inst setLocation [expr {[lindex $register_target 0] - [$master getWidth] / 2}] \
     [expr {[lindex $register_target 1] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  puts $clocking "$name: clock [$leaf_net getName] from [$leaf_driver getName] ($leaf_sinks sinks before),\
-    reset [$reset_net getName], scan enable [$enable_net getName]"
+  puts $clocking [format "%s: clock %s from %s (%d sinks before, latest arrival %.3f ns against the register\
+    port's median of %.3f ns, %d leaves with room outside %.1f ns of it), reset %s, scan enable %s" $name \
+    [$leaf_net getName] [$leaf_driver getName] $leaf_sinks $leaf_arrival $port_median $late_or_early \
+    $arrival_window [$reset_net getName] [$enable_net getName]]
 }
 
 # Ties of the cones stand beside their loads

@@ -29,6 +29,13 @@ while {[gets $channel line] >= 0} {
   lappend touched_nets [lindex $line 0]
 }
 close $channel
+# A touched net that the database knows only under the escaped form of its name would keep its old wires,
+# which miss the pins that the patch connected, so such a list is refused.
+foreach name $touched_nets {
+  if {[$block findNet $name] eq "NULL" && [$block findNet [string map {[ \\[ ] \\]} $name]] ne "NULL"} {
+    error "touched net $name is listed without the escapes of its database name"
+  }
+}
 
 # Cells that a repair may change: the new ones and those on touched nets
 set free_nets [dict create]
