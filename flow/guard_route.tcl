@@ -127,6 +127,10 @@ extract_whole after
 # changes of the rerouted nets and the 0.3 ns that sign-off must read. Buffering is left out because, with
 # the extracted parasitics read, the resizer builds its buffer trees from global routes, and those of the
 # patch's renewed nets stop short of their pins (RSZ-0074 on a patch net of the layout of commit 90bef73).
+# The resizer times the nets of a cell that it has resized on an estimate, not on their extraction, and
+# that read the points better than the extraction after rerouting: on build 9 by 0.135 ns (+0.260 against
+# +0.125 ns, guard-eco-9). So the round is repeated on each new extraction while the points stay under the
+# margin, up to round 4, and no further once a round gains less than 0.02 ns.
 set point_pins {}
 set channel [open $::env(POINTS_FILE)]
 foreach line [split [string trim [read $channel]] \n] {
@@ -136,13 +140,29 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 set guard_setup_margin 0.4
-set point_setup [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $point_pins -sort_by_slack] 0] slack]
-puts [format "points: setup WNS slow %.3f ns after round 1, against a margin of %.1f ns" $point_setup $guard_setup_margin]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "slew and capacitance violators after round 1: $electrical"
-if {$electrical > 0 || $point_setup < $guard_setup_margin} {
-  report_eco_timing round1
-  set violators [file join $reports round1_electrical.rpt]
+set last_round 4
+set round 2
+while {1} {
+  set point_setup [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $point_pins -sort_by_slack] 0] slack]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "points: setup WNS slow %.3f ns after round %d, against a margin of %.1f ns" $point_setup \
+    [expr {$round - 1}] $guard_setup_margin]
+  puts "slew and capacitance violators after round [expr {$round - 1}]: $electrical"
+  if {$electrical == 0 && $point_setup >= $guard_setup_margin} {
+    break
+  }
+  if {$round > $last_round} {
+    puts "points: margin not reached after round $last_round, the last"
+    break
+  }
+  if {$round > 2 && $electrical == 0 && $point_setup < $previous_setup + 0.02} {
+    puts [format "points: round %d gained %.3f ns, under 0.02 ns, so no further round runs" [expr {$round - 1}] \
+      [expr {$point_setup - $previous_setup}]]
+    break
+  }
+  set previous_setup $point_setup
+  report_eco_timing round[expr {$round - 1}]
+  set violators [file join $reports round[expr {$round - 1}]_electrical.rpt]
   set channel [open $violators]
   set over_limit {}
   foreach {-> pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [read $channel]] {
@@ -170,22 +190,23 @@ if {$electrical > 0 || $point_setup < $guard_setup_margin} {
   set held [hold_untouched $free_insts $free_nets]
   set start [clock seconds]
   repair_design -slew_margin 10 -cap_margin 10
-  puts "repair design, round 2: [expr {[clock seconds] - $start}] s"
+  puts "repair design, round $round: [expr {[clock seconds] - $start}] s"
   set start [clock seconds]
   repair_timing -setup -setup_margin $guard_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_buffering
   repair_timing -hold -hold_margin 0.05
-  puts "timing repair, round 2: [expr {[clock seconds] - $start}] s"
+  puts "timing repair, round $round: [expr {[clock seconds] - $start}] s"
   release $held
   global_connect
   legalize_repairs $round_start
-  route_repairs [changed_nets $round_start] 2
+  route_repairs [changed_nets $round_start] $round
   check_all_routed
   flow_check_macros
   flow_check_supplies
   flow_check_constraints
   flow_save
   extract_whole after
+  incr round
 }
 
 # TIMING AFTER THE ECO
