@@ -233,8 +233,8 @@ The plan for release 1.1 was read once against the requirements and the records 
    * - F2
      - The guard revision cannot reach +0.3 ns if only macro-input paths are worked. On build 7's base the guard ECO ended at +0.268 ns, limited by the guard's saturating subtract into ``u_strip.base[13]_reg``.
      - serious
-     - The guard routing's second round repairs the new cones' setup on the extracted routes with 0.4 ns of margin (flow/guard_route.tcl).
-     - guard-eco-4 on dev build d1's base: the second round took the points from -0.151 to +0.270 ns, and guard-signoff-4 (parasitics, slack and frozen only) reads +0.2705 ns on the subtract into ``u_strip.base[13]_reg``, 0.030 ns short (runs/release-1.1.rst). Open.
+     - The guard routing repairs the new cones' setup on the extracted routes with 0.4 ns of margin (flow/guard_route.tcl), by sizing, in rounds on each new extraction up to round 4 (commit 2f729f7).
+     - guard-eco-4 on dev build d1's base: one round took the points from -0.151 to +0.270 ns, and guard-signoff-4 (parasitics, slack and frozen only) reads +0.2705 ns on the subtract into ``u_strip.base[13]_reg``, 0.030 ns short (runs/release-1.1.rst). guard-eco-10 on build 9's base: four rounds took them from -0.300 to +0.344 ns, and guard-signoff-7 passes with +0.345 ns (runs/register-port.rst). Met on build 9; the release builds have not run.
    * - F3
      - The margins of the tree and eco stages were tuned with the library gap inside them, so the library must change before the margin work is judged.
      - moderate

@@ -5,8 +5,8 @@ The guard revision is made from the base revision's final routed database by ``m
 
 The stage runs two OpenROAD sessions and then the finishing stage's own script:
 
-1. flow/guard_eco.tcl copies the guard netlist's fan-in cone of each changed next state into the database as new ``eco_`` cells, moves each register's D pin to its cone and removes the old logic that drives nothing any more. Spare cells of the right master within 50 um of a cone cell's place take its function. The two STRIP_CTRL flops are added on an existing clk_core leaf of the register port and stitched into the shortest clk_core chain. Every existing cell is locked while the new ones are legalized, and only new and touched nets are repaired, at the eco stage's margins.
-2. flow/guard_route.tcl routes the changed nets incrementally, runs up to three antenna rounds, extracts the result, repairs slew and capacitance again if anything is over a limit, reports timing at the points and writes the chain file that the scan shift simulation of the guard database reads.
+1. flow/guard_eco.tcl copies the guard netlist's fan-in cone of each changed next state into the database as new ``eco_`` cells, moves each register's D pin to its cone and removes the old logic that drives nothing any more. Spare cells of the right master within 50 um of a cone cell's place take its function. The two STRIP_CTRL flops are added on an existing clk_core leaf of the register port and stitched into the shortest clk_core chain. Since commit 34e630a the leaf must keep six sinks or fewer with them and have its latest clock arrival within 0.1 ns of the median at the register port's registers (runs/register-port.rst). Every existing cell is locked while the new ones are legalized, and only new and touched nets are repaired, at the eco stage's margins.
+2. flow/guard_route.tcl routes the changed nets incrementally, runs up to three antenna rounds, extracts the result, repairs slew and capacitance again if anything is over a limit, repairs the new cones' setup while it is under 0.4 ns (by sizing only since commit 3a23742, and since commit 2f729f7 in rounds on each new extraction, up to round 4), reports timing at the points and writes the chain file that the scan shift simulation of the guard database reads.
 3. flow/final.tcl places the fill again and writes the DEF and GDS. scripts/check_moves.tcl then counts every instance of the start whose place changed, whatever its master, and fails the stage above 300.
 
 The patch

@@ -89,5 +89,7 @@ Area is the placed design area, standard cells and macros, as the flow reports i
 * eco-10, signoff-17: the eco stage with the clock sink moved to the leaf of its channel, and the whole sign-off with ``--record`` that build 9's base figures come from (register-port.rst).
 * guard-eco-5 to guard-eco-7: the guard layout on eco-8 and eco-9, stopped by RSZ-0074 and then with the second round sizing only; not signed off (register-port.rst).
 * guard-eco-8, guard-signoff-5: the guard layout on eco-10 and its whole sign-off with ``--record`` (register-port.rst).
+* guard-eco-9, guard-signoff-6: the guard layout on eco-10 with the changed nets' escaped names and the new leaf rule (commit 34e630a), and its whole sign-off, which passes with setup +0.125 ns; two trial layouts with other setup margins followed, neither kept (register-port.rst).
+* guard-eco-10, guard-signoff-7: the guard layout on eco-10 with the sizing rounds repeated (commit 2f729f7), and its whole sign-off with ``--record``, which passes with setup +0.345 ns; build 9's guard figures and views/guard come from it, and layout-guard-build9.png is its final database, drawn as layout-build9.png (register-port.rst).
 
 From cts-2 on, the hold column is the fast corner. Route and ECO timing is the flow's own; route-4 and route-5 use nominal parasitics for both corners and eco-1 scales them as sign-off does.

@@ -126,3 +126,59 @@ The project's own checks of the guard layout pass 2 of 6 (the scan shift through
    2 passed, 4 failed
 
 The residency loop reads +0.624 ns, but its check stops on the open net's driver. The layout ECO put the STRIP_CTRL flops on the leaf with room nearest the register port on the shortest chain, and in build 9 that leaf already had six sinks and the block's earliest clock, so the skew and the leaf size fail. The patch session admits a leaf while its sinks and the new flops number eight at most, where the floorplan check allows a register-port leaf six, and it does not look at the leaf's clock arrival. Neither miss was seen on release build 8, where the same rule chose another leaf. Each miss stands in signoff/pending, and the guard revision of build 9 is not signed off.
+
+The guard revision's misses
+---------------------------
+
+The open net came from the eco steps' list of changed nets. For a pin moved from one net to another, ``changed_nets`` joined the two names with ``concat``, which reads each name as a Tcl list and drops the backslashes that escape a flattened name's brackets. The patch reconnected the spare mux's A0 pin, so ``u_regs.bus_wdata\[1\]`` was listed as ``u_regs.bus_wdata[1]``; the routing step's ``findNet`` then missed it, and the net kept its old wires, which do not reach the new pin. Commit 34e630a appends each name as it stands, and the guard routing now refuses a list with a name that the database knows only in its escaped form. A copy of the guard routing's first 38 lines, run on guard-eco-8's patched database and list, stops at that check:
+
+.. code-block:: text
+
+   Error: gr_head.tcl, 38 touched net coef_rindex[0] is listed without the escapes of its database name
+
+So a second net, ``coef_rindex[0]``, had been passed over too, on which no check of guard sign-off 5 failed. The base revision's eco stage uses the same list. With the fix, ``make final`` in build 9's base clone ran the eco stage again, and its database came out byte for byte equal to eco-10's, so no final, view or sign-off figure of the base changed.
+
+The same commit changes the choice of the STRIP_CTRL flops' leaf. A leaf must keep six sinks or fewer with the new flops, the floorplan's rule for the register port, and its latest clock arrival must lie within 0.1 ns of the median arrival at the register port's clk_core registers (2.041 ns on build 9). Three leaves with room arrive outside that window, among them the one that guard-eco-8 took. On build 9 the rule takes ``clknet_split_0`` (three sinks before, latest arrival 2.013 ns), and the flops enter chain 3 at positions 708 and 709.
+
+Guard layouts on eco-10's final database
+----------------------------------------
+
+All four are ``make guard-layout`` on the same copy of eco-10's final database, at eight threads.
+
+==============  ===============================================  =============  ===========================================
+run             change                                           points, flow   sign-off
+==============  ===============================================  =============  ===========================================
+guard-eco-9     commit 34e630a (escaped names, leaf rule)        +0.125 ns      guard-signoff-6: SIGNOFF PASS, setup +0.125 ns
+trial           as guard-eco-9, patch session setup margin 1.2   +0.046 ns      not run
+trial           as guard-eco-9, second round margin 0.8          +0.156 ns      not run
+guard-eco-10    commit 2f729f7 (sizing rounds repeated)          +0.344 ns      guard-signoff-7: SIGNOFF PASS, setup +0.345 ns
+==============  ===============================================  =============  ===========================================
+
+guard-signoff-6 ended SIGNOFF PASS with 31 checks passed and the project's own checks 6 of 6, but its setup of +0.125 ns, from ``u_regs.cfg_guard[1]_reg`` through the guard's saturating subtract into ``u_strip.base[11]_reg``, stayed under the block's own margin of 0.3 ns. The subtract is 27 cells deep. Timed in a session of its own, its path from ``u_rpc.s3_line[1]_reg`` read +0.472 ns on guard-eco-9's patched database with the placement estimate, and -0.299 ns on the extraction after the first routing round, each stage's load 10 to 20% above the estimate. The second round sized 23 cells to +0.260 ns on the resizer's timing, which times a resized cell's nets on an estimate, and the extraction after rerouting read +0.125 ns.
+
+Two trial layouts, neither kept: with a setup margin of 1.2 ns in the patch session the repair ended with its worst endpoint at +0.480 ns on a path of held cells, the subtract's estimate stayed at +0.479 ns, and the layout ended at +0.046 ns; a margin of 0.8 ns in the second round ended at +0.156 ns. Commit 2f729f7 instead repeats the sizing round on each new extraction, up to round 4, while the points stay under 0.4 ns and each round gains 0.02 ns or more. guard-eco-10:
+
+.. code-block:: text
+
+   points: setup WNS slow -0.300 ns after round 1, against a margin of 0.4 ns
+   points: setup WNS slow 0.125 ns after round 2, against a margin of 0.4 ns
+   points: setup WNS slow 0.275 ns after round 3, against a margin of 0.4 ns
+   points: setup WNS slow 0.344 ns after round 4, against a margin of 0.4 ns
+   points: margin not reached after round 4, the last
+   build/guard/final/ortho_engine.odb: 20 instances of the start moved, 1526 removed, limit 300 moved
+   PASS moved cells
+
+Rounds 2 to 4 resized 24, 14 and 4 cells. Against the start's instance list the final database has 662 cells added, 206 removed and 37 resized, and 20 cells of the start moved; 29 spare cells were used within 50 um of their cones. Guard sign-off 7 is ``make signoff-guard SIGNOFF_FLAGS=--record`` after ``make guard-views`` and ``make publish-views-guard``, in a clone of commit 2f729f7 with ``GUARD_BASE_DB`` on the copy of eco-10's final database:
+
+.. code-block:: text
+
+   SIGNOFF PASS ortho_engine_eco: 31 passed; not applicable: levels, faults, record
+   setup/func/slow_1p08V_125C pass 0.34456 ns (at least 0), u_regs.cfg_guard[1]_reg/Q to u_strip.base[11]_reg/D
+   hold/func/fast_1p32V_m40C pass 0.047754 ns (at least 0), u_strip.plan_slot[11]_reg/Q to u_strip.g_bank[5].u_sram.u_macro/A_ADDR[7]
+   routing opens pass 0 of 55454 signal nets open
+   residency loop: worst slack 0.622 ns at u_strip.g_bank[2].u_sram.u_macro/A_MEN, 395 endpoints, 0 under 0.500 ns
+   skew      0.514 ns over the late arrivals, 0.443 ns over the early ones
+   PASS clock_leaves           324 leaves, six sinks or fewer
+   6 passed, 0 failed
+
+Setup in shift mode is +0.911 ns, the worst clock slew 91.1 ps at the typical corner, clk_core's insertion 2.395 ns, power 25.31 mW and the static IR drop 0.16% (1.93 mV). views/guard and the guard rows of runs/signoff.csv come from guard sign-off 7, and signoff/pending holds no row of the guard revision. The guard's subtract is still its worst path, with 0.045 ns over the block's margin.

@@ -21,17 +21,17 @@ ortho_engine_eco,bench_refetches_guard0,862
 ortho_engine_eco,bench_refetches_saved_guard1,497
 ortho_engine_eco,bench_refetches_saved_guard2,730
 ortho_engine_eco,bench_refetches_saved_guard3,862
-ortho_engine_eco,cell_area_um2,874666
+ortho_engine_eco,cell_area_um2,874733
 ortho_engine_eco,core_area_um2,2.71612e+06
 ortho_engine_eco,die_area_um2,2.81943e+06
 ortho_engine_eco,excepted_endpoints,10456
 ortho_engine_eco,exceptions,24
-ortho_engine_eco,hold_slack_ns,0.048438
+ortho_engine_eco,hold_slack_ns,0.047751
 ortho_engine_eco,max_delays_ns,7
 ortho_engine_eco,period_ns,7.1428
-ortho_engine_eco,power_mw,25.3006
-ortho_engine_eco,setup_slack_ns,0.167699
+ortho_engine_eco,power_mw,25.3067
+ortho_engine_eco,setup_slack_ns,0.344562
 ortho_engine_eco,synth_cells,49833
 ortho_engine_eco,throughput_mcells_per_s,3.50003
 ortho_engine_eco,timed_endpoints,37086
-ortho_engine_eco,wire_length_um,2.99312e+06
+ortho_engine_eco,wire_length_um,2.99386e+06
